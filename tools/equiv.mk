@@ -73,7 +73,7 @@ equiv-placed: $(FLOW_BUILD)/3_place.odb $(SYNTH_DIR)/wmsp_chip.v
 	@rm -rf $(PLACED_EQUIV_DIR) && mkdir -p $(PLACED_EQUIV_DIR)/in
 	@cp -r $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/stages $(PLACED_EQUIV_DIR)/in/
 	@grep -v '^ *bondpad_70x70 ' $(PLACED_NETLIST) > $(PLACED_EQUIV_DIR)/in/wmsp_chip.v
-	@{ echo "// Pad cells as wires for the equivalence check, written by tools/eqcheck.mk"; \
+	@{ echo "// Pad cells as wires for the equivalence check, written by tools/equiv.mk"; \
 	   echo "module sg13g2_IOPadIn (input pad, output p2c); assign p2c = pad; endmodule"; \
 	   for drive in 4mA 16mA 30mA; do \
 	       echo "module sg13g2_IOPadOut$$drive (input c2p, output pad); assign pad = c2p; endmodule"; \
