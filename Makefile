@@ -11,7 +11,7 @@ include rtl/rtl.mk
 include tools/synth.mk
 NETLIST ?= $(SYNTH_DIR)/wmsp_chip.v
 include flow/flow.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 include checks/checks.mk
 
 SIGNOFF_CONFIG := signoff/wmsp.toml
