@@ -29,7 +29,7 @@ folder outside the checkout):
 
 .. code-block:: sh
 
-   make FLOW_BUILD=build/lead/flow1 SYNTH_DIR=build/lead/synth1 \
+   make FLOW_BUILD=build/trial/flow1 SYNTH_DIR=build/trial/synth1 \
        synth place gates check-floorplan
 
 Run P1 used a netlist synthesized from the tree of about 22:09 on the day of

@@ -10,8 +10,8 @@ S1: first routed layout
 
 Built from commit 41a632a (LANES 1) with::
 
-   make FLOW_BUILD=build/lead/full SYNTH_DIR=build/lead/fsynth synth place gds
-   signoff run signoff/wmsp.toml -D flow=build/lead/full -D synth=build/lead/fsynth
+   make FLOW_BUILD=build/trial/full SYNTH_DIR=build/trial/fsynth synth place gds
+   signoff run signoff/wmsp.toml -D flow=build/trial/full -D synth=build/trial/fsynth
 
 The flow's own report gave setup +0.642 ns and hold +0.069 ns in func. The
 sign-off command passed 22 checks and failed eight::
@@ -53,8 +53,8 @@ Causes and fixes:
 S2: after those fixes, recorded
 -------------------------------
 
-Built from commit 184b4f3, with the Metal1 fill edit that landed as 13339f9, with ``make signoff FLOW_BUILD=build/lead/final
-SYNTH_DIR=build/lead/fsyn2 SIGNOFF_FLAGS=--record``, which wrote
+Built from commit 184b4f3, with the Metal1 fill edit that landed as 13339f9, with ``make signoff FLOW_BUILD=build/trial/final
+SYNTH_DIR=build/trial/fsyn2 SIGNOFF_FLAGS=--record``, which wrote
 ``runs/signoff.csv``. 25 checks passed, among them slack (78 of 78 items in
 four modes and three corners), electrical, clocks, crossings, equiv,
 gatesim, power, ir, lvs, coverage and mutants. Four failed: grid (IOVDD and
@@ -84,7 +84,7 @@ Built from commit 2db838f (block pins of the I/O supplies, ports on the bond
 pads' Metal5, the Metal1 to Metal5 fill of 13339f9 and 32b1876, the
 ``[[retimed]]`` entry of the labeler) with::
 
-   make signoff FLOW_BUILD=build/lead/final2 SYNTH_DIR=build/lead/fsyn2 SIGNOFF_FLAGS=--record
+   make signoff FLOW_BUILD=build/trial/final2 SYNTH_DIR=build/trial/fsyn2 SIGNOFF_FLAGS=--record
 
 The first attempt stopped at once, because the tree then held two lists of
 open items (``tb/pending`` and ``signoff/pending``)::
