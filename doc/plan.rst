@@ -427,11 +427,8 @@ The core side is
   side = sqrt((1,689,552 um2 + A_cell) / 0.53)
 
 where A_cell is the standard-cell area of the synthesized netlist, with every
-flop counted at the size of its scan twin. The current netlist (LANES = 1)
-has 42,662 cells, 8,145 of them flops, and 0.843 mm2 of cells with scan
-flops. Its core is 2,185.9 x 2,188.6 um at 52.9% utilization, 54.2% with the
-buffers that placement adds. The table shows how the core follows the cell
-area.
+flop counted at the size of its scan twin. The table shows how the core
+follows the cell area.
 
 ============ ========= ==============================
 A_cell (mm2) Core side Widest channel in middle row A
@@ -442,10 +439,19 @@ A_cell (mm2) Core side Widest channel in middle row A
 0.90         2,210 um  89 um
 ============ ========= ==============================
 
+The outline was frozen with the RTL at commit 5535a9c. Its netlist
+(LANES = 1, 42,694 cells) has A_cell = 830,268 um2, which gives a side of
+2,180.45 um. Rounded up to whole sites (0.48 um) and rows (3.78 um), the core
+is 2,180.64 x 2,181.06 um. ``flow/floorplan.tcl`` holds these two figures as
+constants, so every later netlist is placed in the same outline. Its
+utilization is reported against the 53% target by the floorplan check, at
+the netlist's cell area, and by the utilization check, after placement and
+on the routed layout.
+
 The die adds 393.12 um on each side: the seal ring offset (70 um), the bond
 pads (70 um), the pad cells (180 um) and 73.12 um for the core power ring and
-its spacing, rounded to whole sites and rows, so the current die is
-2,972.2 x 2,974.9 um. The 18 pads of a side (80 um each) and the two corner cells
+its spacing, rounded to whole sites and rows, so the die is
+2,966.88 x 2,967.30 um (8,803,623 um2). The 18 pads of a side (80 um each) and the two corner cells
 (180 um) need 1,800 um, so the die is core-limited and the pads of a side are
 spread evenly.
 

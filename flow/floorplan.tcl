@@ -28,13 +28,19 @@ if {[info exists ::env(CELL_AREA_UM2)] && $::env(CELL_AREA_UM2) ne ""} {
 }
 puts [format "floorplan: cell area %.0f um2 (flops at scan size), macro area %.0f um2" $cell_area $macro_area]
 
-# Size the core from the utilization target
+# Take the core outline of RTL freeze
+# 53% utilization of the freeze netlist (830,268 um2 of cells with flops at
+# scan size, 1,689,552 um2 of SRAMs) gave this core on the site and row grid.
+# The outline stays fixed from here on, so a later netlist only moves the
+# utilization, which the floorplan check holds near 53%.
 set utilization 0.53
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
+set core_w 2180.64
+set core_h 2181.06
 
+# Check that the macro rows still fit
 # The widest macro row (u_feat2, u_parent, u_free, u_lmap0) needs three
 # channels of at least 40 um, and the stack of rows and bands must fit in the
-# height. A core that 53% makes smaller than this is grown to fit.
+# height.
 set channel_min 40.0
 set feat_w 784.48
 set feat_h 191.34
@@ -47,17 +53,9 @@ set channel 50.0
 set back_gap 10.0
 set fit_w [expr {$feat_w + 2 * $small_w + $lmap_w + 3 * $channel_min}]
 set fit_h [expr {3 * $feat_h + $lmap_w + $lmap_h + $back_gap + $ofifo_h + 4 * $channel_min}]
-set fit_side [expr {max($fit_w, $fit_h)}]
-if {$side < $fit_side} {
-  puts [format "floorplan: UTILIZATION MISS, the macros need a %.1f um core, and 53%% gives %.1f um" $fit_side $side]
-  set side $fit_side
+if {$core_w < $fit_w || $core_h < $fit_h} {
+  error [format "floorplan: the macros need %.1f x %.1f um, more than the frozen core" $fit_w $fit_h]
 }
-
-# Snap the core to the site and row grid
-set site_w 0.48
-set row_h 3.78
-set core_w [expr {ceil($side / $site_w) * $site_w}]
-set core_h [expr {ceil($side / $row_h) * $row_h}]
 
 # Place the core 393.12 um inside the die edge, a whole number of sites and
 # rows. That holds the seal ring offset (70), the bond pads (70), the pad
