@@ -15,8 +15,14 @@ GRT_INPUTS = $(FLOW_BUILD)/4_cts.sha256 $(BACKEND_TCL) flow/global_route.tcl \
 ROUTE_INPUTS = $(FLOW_BUILD)/5_1_grt.sha256 $(BACKEND_TCL) flow/route.tcl $(TIMING_INPUTS)
 FINISH_INPUTS = $(FLOW_BUILD)/5_route.sha256 $(BACKEND_TCL) flow/finish.tcl $(TIMING_INPUTS)
 GDS_INPUTS = $(FLOW_BUILD)/6_finish.sha256 flow/gds.py flow/fill.py
-VIEWS_INPUTS = $(FLOW_BUILD)/6_finish.sha256 $(BACKEND_TCL) flow/views.tcl \
-	$(wildcard constraints/*.sdc) $(wildcard constraints/*.tcl)
+
+# Layout that the hand-off views and IR maps are made from, and their folders.
+# Point HANDOFF_LAYOUT at a finished layout, with FLOW_BUILD elsewhere, to
+# write views of it without rebuilding it.
+HANDOFF_LAYOUT ?= $(FLOW_BUILD)
+VIEWS_DIR ?= $(HANDOFF_LAYOUT)/views
+VIEWS_INPUTS = $(HANDOFF_LAYOUT)/6_finish.sha256 $(HANDOFF_LAYOUT)/7_gds.sha256 $(BACKEND_TCL) \
+	flow/views.tcl $(wildcard constraints/*.sdc) $(wildcard constraints/*.tcl)
 
 .PHONY: cts grt route finish gds views layout-picture
 
@@ -25,7 +31,7 @@ grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
 finish: $(FLOW_BUILD)/final.def
 gds: $(FLOW_BUILD)/final.gds
-views: $(FLOW_BUILD)/views/wmsp_chip.lef
+views: $(VIEWS_DIR)/wmsp_chip.lef
 layout-picture: $(FLOW_BUILD)/routed.png
 
 # Stamps of the back-end stages, renewed like those of the placement
@@ -44,7 +50,7 @@ $(FLOW_BUILD)/6_finish.sha256: $(FLOW_BUILD)/5_route.sha256 flow-stamps
 $(FLOW_BUILD)/7_gds.sha256: $(FLOW_BUILD)/6_finish.sha256 flow-stamps
 	$(call renew_stamp,$(GDS_INPUTS))
 
-$(FLOW_BUILD)/8_views.sha256: $(FLOW_BUILD)/6_finish.sha256 flow-stamps
+$(VIEWS_DIR)/views.sha256: $(HANDOFF_LAYOUT)/6_finish.sha256 $(HANDOFF_LAYOUT)/7_gds.sha256 flow-stamps
 	$(call renew_stamp,$(VIEWS_INPUTS))
 
 # Print the figures that a stage reports
@@ -100,17 +106,27 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/7_gds.sha256 $(FLOW_BUILD)/final.def
 	    >> $(FLOW_BUILD)/7_gds.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/7_gds.log; exit 1; }
 	@cat $(FLOW_BUILD)/density.txt
 
-# Hand-off views: LEF, Liberty of each corner from a session of its own,
-# netlist, SPEF and the constraints of every mode
-$(FLOW_BUILD)/views/wmsp_chip.lef: $(FLOW_BUILD)/8_views.sha256 $(FLOW_BUILD)/final.def
-	@mkdir -p $(FLOW_BUILD)/views
+# Hand-off views beside the GDS: LEF, Liberty of each corner from a session
+# of its own, netlist, SPEF, chain map and the constraints of every mode
+$(VIEWS_DIR)/wmsp_chip.lef: $(VIEWS_DIR)/views.sha256 $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.gds
+	@mkdir -p $(VIEWS_DIR)
 	@for corner in slow typ fast; do \
-	    echo "flow: views at the $$corner corner, log in $(FLOW_BUILD)/views/$$corner.log"; \
-	    VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(FLOW_BUILD)/views/$$corner.log 2>&1 || \
-	        { tail -n 20 $(FLOW_BUILD)/views/$$corner.log; exit 1; }; \
+	    echo "flow: views at the $$corner corner, log in $(VIEWS_DIR)/$$corner.log"; \
+	    VIEW_CORNER=$$corner VIEWS_LAYOUT=$(HANDOFF_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) \
+	        $(PNR) flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 || \
+	        { tail -n 20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
 	done
-	@cp $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/views/
-	@ls $(FLOW_BUILD)/views
+	@cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/final.spef \
+	    $(HANDOFF_LAYOUT)/chains.csv $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR)
+	@slow=$$($(call VIEW_ARC,slow)); typ=$$($(call VIEW_ARC,typ)); fast=$$($(call VIEW_ARC,fast)); \
+	    echo "views: link_clk to out_data[0], first table entry: slow $$slow ns, typ $$typ ns, fast $$fast ns"; \
+	    awk -v slow="$$slow" -v typ="$$typ" -v fast="$$fast" 'BEGIN {exit !(fast > 0 && fast < typ && typ < slow)}' || \
+	    { echo "views: FAIL, the corner models do not differ as the corners do"; exit 1; }
+
+# First clock-to-output entry of out_data[0] in the model of one corner
+VIEW_ARC = awk '/pin\("out_data\[0\]"\)/ {pin = 1} pin && /cell_rise/ {getline; \
+	split($$0, value, /[(",]+/); print value[2]; exit}' $(VIEWS_DIR)/wmsp_chip_$(1).lib
 
 # Draw the routed layout
 $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def flow/image.tcl
