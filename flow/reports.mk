@@ -1,0 +1,36 @@
+# Timing and size reports
+
+ifeq ($(PNR),)
+include tools/pnr.mk
+endif
+
+FLOW_BUILD ?= build/flow
+SYNTH_DIR ?= build/synth
+REPORT_BUILD ?= build/reports
+WORST_DEF ?= $(FLOW_BUILD)/final.def
+WORST_SPEF ?= $(FLOW_BUILD)/final_core.spef
+
+.PHONY: worst-paths
+
+# Time one corner in a session of its own, for the delays $(2)
+define worst_session
+	@echo "worst-paths: $(1) corner, log in $(REPORT_BUILD)/worst_paths_$(1).log"
+	@WORST_CORNER=$(1) WORST_DELAYS="$(2)" WORST_DEF=$(WORST_DEF) WORST_SPEF=$(WORST_SPEF) \
+	    WORST_OUT=$(REPORT_BUILD)/worst_paths \
+	    $(PNR) flow/worst_paths.tcl > $(REPORT_BUILD)/worst_paths_$(1).log 2>&1 || \
+	    { tail -n 20 $(REPORT_BUILD)/worst_paths_$(1).log; echo "worst-paths: FAIL at the $(1) corner"; exit 1; }
+	@grep -q '^worst-paths: $(1) corner done' $(REPORT_BUILD)/worst_paths_$(1).log || \
+	    { tail -n 20 $(REPORT_BUILD)/worst_paths_$(1).log; echo "worst-paths: FAIL, the $(1) session stopped early"; exit 1; }
+	@grep -E '^worst-paths: (data )?(setup|hold) ' $(REPORT_BUILD)/worst_paths_$(1).log
+endef
+
+# Worst setup at the slow corner and worst hold at each corner, every mode
+worst-paths:
+	@mkdir -p $(REPORT_BUILD)
+	$(call worst_session,slow,max min)
+	$(call worst_session,typ,min)
+	$(call worst_session,fast,min)
+	@echo "worst-paths: worst path of each mode and kind, in $(REPORT_BUILD)/worst_paths.txt"
+	@{ grep -h -E '^worst-paths: setup ' $(REPORT_BUILD)/worst_paths_slow.log; \
+	   grep -h -E '^worst-paths: hold ' $(foreach corner,slow typ fast,$(REPORT_BUILD)/worst_paths_$(corner).log) | \
+	       sort -s -k3,3 -k6,6g | awk '!seen[$$3]++'; } | tee $(REPORT_BUILD)/worst_paths.txt
