@@ -10,7 +10,7 @@ REPORT_BUILD ?= build/reports
 WORST_DEF ?= $(FLOW_BUILD)/final.def
 WORST_SPEF ?= $(FLOW_BUILD)/final_core.spef
 
-.PHONY: worst-paths
+.PHONY: worst-paths unit-cells
 
 # Time one corner in a session of its own, for the delays $(2)
 define worst_session
@@ -34,3 +34,9 @@ worst-paths:
 	@{ grep -h -E '^worst-paths: setup ' $(REPORT_BUILD)/worst_paths_slow.log; \
 	   grep -h -E '^worst-paths: hold ' $(foreach corner,slow typ fast,$(REPORT_BUILD)/worst_paths_$(corner).log) | \
 	       sort -s -k3,3 -k6,6g | awk '!seen[$$3]++'; } | tee $(REPORT_BUILD)/worst_paths.txt
+
+# Count the cells and their area by unit
+UNIT_NETLIST ?= $(SYNTH_DIR)/wmsp_chip.v
+unit-cells:
+	@mkdir -p $(REPORT_BUILD)
+	@python3 flow/unit_cells.py $(UNIT_NETLIST) | tee $(REPORT_BUILD)/unit_cells.txt; exit $${PIPESTATUS[0]}
