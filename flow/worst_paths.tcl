@@ -186,6 +186,37 @@ proc flush_skipped {count_name ns_name} {
   set ns 0.0
 }
 
+# Print the path families within half a nanosecond of the worst slack
+# A family is a start and end that differ only in their bit indices.
+proc print_families {scene delay worst_slack} {
+  set families [dict create]
+  set limit [expr {$worst_slack + 0.5}]
+  foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 \
+                        -endpoint_path_count 1 -slack_max $limit] {
+    regsub -all {\[\d+\]} [get_full_name [get_property $path_end startpoint]] {[*]} start
+    regsub -all {\[\d+\]} [get_full_name [get_property $path_end endpoint]] {[*]} end
+    set slack [get_property $path_end slack]
+    set key "$start to $end"
+    if {[dict exists $families $key]} {
+      lassign [dict get $families $key] least count
+      dict set families $key [list [expr {min($least, $slack)}] [incr count]]
+    } else {
+      dict set families $key [list $slack 1]
+    }
+  }
+  set rows {}
+  dict for {key value} $families {
+    lappend rows [list {*}$value $key]
+  }
+  set rows [lsort -real -index 0 $rows]
+  puts "    families within 0.5 ns of the worst, [llength $rows] in all:"
+  foreach row [lrange $rows 0 11] {
+    lassign $row slack count key
+    set noun [expr {$count == 1 ? "endpoint " : "endpoints"}]
+    puts [format "      %7.3f ns %4d %s  %s" $slack $count $noun $key]
+  }
+}
+
 # Report each mode's worst path of each kind
 set fields {slew cap input_pins nets fanout}
 foreach delay $delays {
@@ -215,6 +246,9 @@ foreach delay $delays {
     set report [read $channel]
     close $channel
     print_stages $report
+    if {$delay eq "max"} {
+      print_families $scene $delay [get_property $path_end slack]
+    }
 
     # Name the worst data path too when a reset check is the worst
     if {[$path_end check_role] in {recovery removal}} {
