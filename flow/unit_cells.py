@@ -206,6 +206,37 @@ def main():
           f"in {rounds} rounds, {len(unit) - by_loads} by their drivers, "
           f"{len(instances) - len(unit)} left over")
 
+    # Find the logic that feeds each flop's output back to its input
+    # The kit has no flop with an enable, so a register that holds its value
+    # gets a multiplexer of one or two cells in front of D.
+    def inputs_of(index):
+        outputs = liberty[instances[index]["cell"]]["outputs"]
+        return [net for pin, nets in instances[index]["pins"].items() if pin not in outputs for net in nets]
+
+    holding = 0
+    hold_cells = set()
+    flops = 0
+    for index, inst in enumerate(instances):
+        if not liberty[inst["cell"]]["storage"] or "D" not in inst["pins"] or "Q" not in inst["pins"]:
+            continue
+        flops += 1
+        output = inst["pins"]["Q"][0] if inst["pins"]["Q"] else None
+        first = drivers.get(inst["pins"]["D"][0]) if inst["pins"]["D"] else None
+        if output is None or first is None:
+            continue
+        if output in inputs_of(first):
+            holding += 1
+            hold_cells.add(first)
+            continue
+        for net in inputs_of(first):
+            second = drivers.get(net)
+            if second is not None and output in inputs_of(second):
+                holding += 1
+                hold_cells.update((first, second))
+                break
+    print(f"unit-cells: {holding} of {flops} flops hold their value through logic in front of D, "
+          f"{len(hold_cells)} cells in those multiplexers")
+
     # Sum count and area by unit and kind
     table = collections.defaultdict(lambda: collections.defaultdict(lambda: [0, 0.0]))
     for index, inst in enumerate(instances):
@@ -253,7 +284,7 @@ def main():
     if arguments.rst:
         rule = " ".join("=" * width for width in widths)
         print(rule)
-        print(" ".join(text_rows[0][i].ljust(widths[i]) for i in range(len(header))))
+        print(" ".join(text_rows[0][i].ljust(widths[i]) for i in range(len(header))).rstrip())
         print(rule)
         for text_row in text_rows[1:]:
             print(" ".join(text_row[0].ljust(widths[0]) if i == 0 else text_row[i].rjust(widths[i])
