@@ -141,8 +141,9 @@ LANES Cells  Standard-cell area Slowest scene Margin
 3     53,330 0.846 mm2          8,216         30%
 ===== ====== ================== ============= ======
 
-All three are above 30,000 because most of the area is in flops (the ADC
-FIFO, the line buffer and the run state), which LANES hardly changes. LANES = 1 comes nearest and loses no margin on the slowest
+All three are above 30,000, mainly because of the hold multiplexers in front
+of the flops (see Size), which LANES hardly changes. LANES = 1 comes nearest
+and loses no margin on the slowest
 scene, so it is used. The dense workload then takes up to 4,473 cycles a
 frame, and merge-free rows take one crossing a cycle.
 
@@ -153,6 +154,69 @@ take their normal time. The worst row takes 309 cycles at every LANES, and its
 scene fills at most 76 of the 128 FIFO entries at LANES = 1. The idle gap
 after step 63 (11,800 - 64 x 176 = 536 cycles) lets the pipeline and the
 frame-end sweep catch up before the next frame.
+
+Size
+====
+
+The requirements plan about 30,000 cell instances. The synthesized netlist at
+LANES = 1, from which sign-off run S3 was built, holds 42,638 standard cells,
+13 macros and 72 pads (42,723 instances). The table gives them by unit, with
+their area in the kit's slow Liberty (1.08 V, 125 C). You get it with
+``make unit-cells``, which runs ``flow/unit_cells.py`` on
+``build/synth/wmsp_chip.v``.
+
+A flop, or a cell that synthesis keeps by name, belongs to the unit in its
+instance name (``u_core.u_<unit>``). The flat netlist gives its logic no unit
+names, so each logic cell goes to the unit whose registers it feeds, or to the
+one it feeds most. The read capture flops and port logic of the 13 SRAM
+wrappers share one row. Buffers are the ``sg13g2_buf`` cells, and the two tie
+cells count as logic. One of them is left without a unit.
+
+============== ===== ======== ====== ========= ======= ========== ====== =========
+Unit           Flops Flop um2 Logic  Logic um2 Buffers Buffer um2 Cells  Area um2
+============== ===== ======== ====== ========= ======= ========== ====== =========
+adc_rx         2,903  142,214  8,886    76,783   1,033      9,767 12,822   228,764
+calib            492   24,102  2,075    19,052     198      1,851  2,765    45,006
+sequencer        147    7,201    682     6,258       6         58    835    13,517
+labeler        1,807   88,523  8,170    75,297     598      5,452 10,575   169,272
+features         792   38,799  4,398    38,922     255      2,497  5,445    80,217
+closer           390   19,106  1,096     9,177     115      1,065  1,601    29,347
+out_tx           294   14,403  1,319    12,166      70        633  1,683    27,202
+spi_regs         245   12,002  1,055     9,248      96        816  1,396    22,067
+mbist            298   14,599  2,359    26,004     139      1,310  2,796    41,913
+clock_reset       25    1,225     46       571       0          0     71     1,796
+SRAM wrappers    753   36,889  1,642    13,399     253      2,272  2,648    52,559
+no unit            0        0      1         7       0          0      1         7
+standard cells 8,146  399,063 31,729   286,885   2,763     25,721 42,638   711,668
+macros                                                                13 1,689,552
+pads                                                                  72 1,036,800
+============== ===== ======== ====== ========= ======= ========== ====== =========
+
+Flops are 19% of the standard cells and 56% of their area. The count is set
+by the logic, and most of that logic serves state that the design keeps in
+flops:
+
+* The kit has no flop with an enable, so every register that holds its value
+  gets a multiplexer of one or two cells in front of its D input. 7,657 of the
+  8,146 flops have one, and these multiplexers take 14,987 cells, 35% of all
+  standard cells.
+* The ADC FIFO holds 128 entries of 21 bits (the 12-bit sample, the 6-bit row,
+  the row end and the two row flags) in 2,688 flops. With their hold
+  multiplexers and the read multiplexer they give ``adc_rx`` 30% of the cells.
+* The labeler keeps the line buffer (64 labels of 9 bits and their valid
+  bits, 640 flops) in flops, and a union compares and relabels all 64 entries
+  in one cycle. The labeler has 25% of the cells.
+* The SRAM wrappers capture every read at the macro pins in their 753 flops,
+  which the read timing needs (see SRAM read margins).
+
+The planned 30,000 cells left out the hold multiplexers. Without them the
+netlist would have about 27,650 cells, near the planned figure. The corrected
+estimate is therefore about 43,000 cells after synthesis at LANES = 1. The
+layout adds the clock trees, hold buffers, repair buffers and tie cells, and
+the routed netlist of run S3 (``build/flow/final.v``, counted by the same
+script) has 53,293 standard cells with 925,676 um2. The core is sized from the
+cell area and not from the count (see Core size), so the corrected count
+changes no other figure of this plan.
 
 Clocks and modes
 ================
