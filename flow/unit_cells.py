@@ -240,7 +240,7 @@ def main():
     # Sum count and area by unit and kind
     table = collections.defaultdict(lambda: collections.defaultdict(lambda: [0, 0.0]))
     for index, inst in enumerate(instances):
-        name = unit.get(index, "unassigned")
+        name = unit.get(index, "no unit")
         kind = "all" if name in ("pads", "macros") else kind_of(inst["cell"], liberty)
         entry = table[name][kind]
         entry[0] += 1
