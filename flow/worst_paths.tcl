@@ -60,6 +60,7 @@ proc worst_end {scene delay {roles {}}} {
 # Stages below the floors are counted into one line, and a run of the same
 # cell (a chain of hold delay cells) is printed as one line.
 proc print_stages {report} {
+  # Split the launch side into stages and keep the clock lines
   set stages {}
   set side launch
   set wire 0.0
@@ -94,6 +95,7 @@ proc print_stages {report} {
     }
   }
 
+  # Set the cell floor from the data path
   set cell_floor [expr {[info exists ::env(WORST_CELL_NS)] ? $::env(WORST_CELL_NS) : ""}]
   if {$cell_floor eq ""} {
     set cells [lsearch -all -inline -index 1 $stages cell]
@@ -107,6 +109,7 @@ proc print_stages {report} {
     }
   }
 
+  # Print the kept stages in order
   set skipped 0
   set skipped_ns 0.0
   set run_master ""
