@@ -273,6 +273,7 @@ def main():
         count, area = table[name]["all"]
         rows.append([name, "", "", "", "", "", "", count, area])
 
+    # Print the table, plain or as reStructuredText
     header = ["Unit", "Flops", "Flop um2", "Logic", "Logic um2", "Buffers", "Buffer um2", "Cells", "Area um2"]
     text_rows = [header]
     for row in rows:
