@@ -13,6 +13,7 @@ NETLIST ?= $(SYNTH_DIR)/wmsp_chip.v
 include flow/flow.mk
 include tools/equiv.mk
 include checks/checks.mk
+include flow/reports.mk
 
 SIGNOFF_CONFIG := signoff/wmsp.toml
 
