@@ -57,6 +57,7 @@
       "tb/tb_port.sv",
       "tb/tb_checker.sv",
       "tb/tb_sequencer_check.sv",
+      "tb/tb_hold_check.sv",
       "tb/wmsp_tb.sv"
     ],
     "inc": [],
