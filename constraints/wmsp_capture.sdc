@@ -7,3 +7,8 @@ source [file join [file dirname [info script]] wmsp_test.tcl]
 # budget like any other group 0 input.
 set_input_delay -clock scan_clk0 -max 15.0 [get_ports scan_en]
 set_input_delay -clock scan_clk0 -min 5.0 [get_ports scan_en]
+
+# Limit the slew on every clock path
+# The clock pad cells alone give about 0.21 ns at their core pin at the slow
+# corner, so the limit is set above that.
+set_max_transition 0.25 -clock_path [all_clocks]
