@@ -616,6 +616,51 @@ worst SRAM to capture flop skew 0.073 ns                 0.079 ns
 
 These figures must be measured again on the current netlist, at both corners.
 
+Clock slew limit
+----------------
+
+Every mode limits the slew on its clock paths to 0.25 ns with
+``set_max_transition 0.25 -clock_path [all_clocks]``, and the limit holds at
+every corner. At 0.25 ns the scan flop's clock-to-Q is 0.10 ns later than
+with a sharp edge, a sixth of the 0.6 ns skew budget, while its setup and hold
+times move by less. The limit lies above the 0.21 ns that the clock pad cells
+(``sg13g2_IOPadIn``) give at their core pin at the slow corner even at their
+smallest load, and well inside the range of the tables, which ends at 0.595 ns
+for the SRAM clock pins and has its last flop setup and hold point at
+0.516 ns.
+
+The moves below are read from the kit's slow Liberty (1.08 V, 125 C) between
+the first index of each table (0.019 ns for the flops, 0.008 ns for the SRAMs)
+and 0.25 ns, with 0.1 ns data slew on the constraint tables.
+
+=================================== ========== ========= =========
+Table                               Sharp edge 0.25 ns   Move
+=================================== ========== ========= =========
+Flop clock-to-Q, 10 fF load         0.327 ns   0.430 ns  +0.103 ns
+Flop setup, worst pin               0.378 ns   0.307 ns  -0.071 ns
+Flop hold, worst pin                -0.257 ns  -0.189 ns +0.068 ns
+SRAM access (1P 512 x 64), 5 fF     6.432 ns   6.494 ns  +0.062 ns
+SRAM input setup, worst pin         0.531 ns   0.307 ns  -0.224 ns
+SRAM input hold (1P 512 x 16)       0.762 ns   0.981 ns  +0.219 ns
+=================================== ========== ========= =========
+
+The flop rows are those of ``sg13g2_sdfrbpq_1``. The size variant
+``sg13g2_sdfrbpq_2`` and the plain ``sg13g2_dfrbpq_1`` of the netlist move by
+the same 0.10 ns. The SRAM tables move further, most of all the input hold
+time. A macro shares its leaf branch with its capture flops, so both see
+nearly the same slew, and the hold repair works with the slews of the built
+tree. The routed tree of the third sign-off run keeps every macro clock pin at
+0.114 ns or less at the slow corner.
+
+The timer leaves a ``-clock_path`` limit out of its own slew check once the
+clocks are propagated, so sign-off does not hold the tree to it. The
+project's clock slew check (``make check-clock-slew``) does. It reads the slew
+at every pin of the clock trees (the core pins of the clock pads, buffers,
+inverters, muxes, gates and the clock pins of registers and macros) in every
+mode at the slow, typical and fast corners. It fails where a pin is over its
+mode's limit and where a mode sets no limit, and ``make signoff`` fails with
+it.
+
 Power grid
 ==========
 
