@@ -130,11 +130,16 @@ check-ir-shift-selftest:
 	    $(OPENROAD) checks/ir_shift.tcl,\
 	    ^ir-shift: FAIL, .* is over 2%)
 
+# Fail a tree over a tight limit and a mode without a limit
 check-clock-slew-selftest:
 	$(call expect_failure,check-clock-slew,\
 	    SLEW_SDCS=$(CHECK_CASES)/clock_slew_tight.sdc SLEW_CORNERS=slow SLEW_DEF=$(CHECK_FINAL_DEF) \
 	    SLEW_SPEF=$(CHECK_SPEF) CHECK_BUILD=$(CHECK_BUILD)/selftest checks/clock_slew.sh,\
-	    ^clock-slew:   .* ns$$)
+	    ^clock-slew: +[^ ]+ [0-9.]+ ns$$)
+	$(call expect_failure,check-clock-slew-missing,\
+	    SLEW_SDCS=$(CHECK_CASES)/clock_slew_missing.sdc SLEW_CORNERS=slow SLEW_DEF=$(CHECK_FINAL_DEF) \
+	    SLEW_SPEF=$(CHECK_SPEF) CHECK_BUILD=$(CHECK_BUILD)/selftest checks/clock_slew.sh,\
+	    ^clock-slew: FAIL.* no clock slew limit)
 
 # Signal wires of the routed layout on Metal1 to Metal5 only
 .PHONY: check-signal-layers check-signal-layers-selftest

@@ -10,27 +10,49 @@ corners=${SLEW_CORNERS:-slow typ fast}
 out=${CHECK_BUILD:-build/checks}/clock_slew
 mkdir -p "$out"
 
-# Take the tightest clock path limit that the constraints set
-limits=$(cat $sdcs constraints/*.tcl | sed -n -E 's/^\s*set_max_transition\s+([0-9.]+)\s+.*-clock_path.*/\1/p' | sort -g)
-if [ -z "$limits" ]; then
-    echo "clock-slew: SKIPPED, no set_max_transition -clock_path in $sdcs or constraints/*.tcl, so no clock slew limit is set"
-    exit 0
-fi
-limit=$(echo "$limits" | head -n 1)
-echo "clock-slew: limit $limit ns from the constraints, corners $corners"
+# List a constraint file and the files that it sources from its own folder
+constraint_files() {
+    local file=$1
+    echo "$file"
+    sed -n -E 's/^\s*source\s.*\s([^][ ]+\.(tcl|sdc))\]?\s*$/\1/p' "$file" | while read -r name; do
+        if [ -f "$(dirname "$file")/$name" ]; then
+            constraint_files "$(dirname "$file")/$name"
+        fi
+    done
+}
+
+# Take the tightest clock path limit of one mode
+clock_limit() {
+    constraint_files "$1" | xargs cat | \
+        sed -n -E 's/^\s*set_max_transition\s+([0-9.]+)\s+.*-clock_path.*/\1/p' | sort -g | head -n 1
+}
 
 # Measure every corner and mode in its own session
 status=0
-for corner in $corners; do
-    for sdc in $sdcs; do
-        log=$out/${corner}_$(basename "$sdc" .sdc).log
+for sdc in $sdcs; do
+    mode=$(basename "$sdc" .sdc)
+    if [ ! -f "$sdc" ]; then
+        echo "clock-slew: FAIL, missing constraint file $sdc"
+        status=1
+        continue
+    fi
+    limit=$(clock_limit "$sdc")
+    if [ -z "$limit" ]; then
+        echo "clock-slew: FAIL, $mode sets no set_max_transition -clock_path, so it has no clock slew limit"
+        status=1
+        continue
+    fi
+    for corner in $corners; do
+        log=$out/${corner}_$mode.log
+        echo "clock-slew: $corner corner, $mode, limit $limit ns"
         SLEW_CORNER=$corner SLEW_SDC=$sdc SLEW_LIMIT=$limit SLEW_DEF=$layout SLEW_SPEF=$parasitics \
+            SLEW_PINS=$out/${corner}_$mode.pins \
             openroad -no_splash -exit checks/clock_slew.tcl > "$log" 2>&1 || status=1
-        grep '^clock-slew' "$log" | grep -v -E 'PASS|FAIL$' || tail -n 3 "$log"
+        grep '^clock-slew' "$log" | grep -v -E 'PASS$|FAIL$' || tail -n 3 "$log"
     done
 done
 if [ "$status" -ne 0 ]; then
-    echo "clock-slew: FAIL, a clock tree pin is over $limit ns or a session failed"
+    echo "clock-slew: FAIL, a clock tree pin is over its limit, a limit is missing or a session failed"
     exit 1
 fi
-echo "clock-slew: PASS, every clock tree pin within $limit ns"
+echo "clock-slew: PASS, every clock tree pin within its mode's limit at every corner"

@@ -114,16 +114,41 @@ while {[llength $front] > 0} {
   set front $next
 }
 
-# Compare each pin's worse slew with the limit
+# Sort a kept pin into the pads, the tree cells or the clock pins at its ends
+proc pin_kind {name} {
+  set split [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$split - 1}]]]
+  set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  set master [$inst getMaster]
+  if {[$master isPad]} {
+    return pad
+  }
+  if {[is_clock_sink $iterm]} {
+    return sink
+  }
+  return tree
+}
+
+# Compare each pin's worse slew with the limit and list every pin
 set worst 0.0
 set worst_pin ""
 set over 0
-foreach name [dict keys $pins] {
+set kind_worst [dict create pad {0.0 -} tree {0.0 -} sink {0.0 -}]
+set kind_count [dict create pad 0 tree 0 sink 0]
+set listing [open $::env(SLEW_PINS) w]
+puts $listing "pin kind slew_ns"
+foreach name [lsort [dict keys $pins]] {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
     continue
   }
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  set kind [pin_kind $name]
+  puts $listing [format "%s %s %.4f" $name $kind $slew]
+  dict incr kind_count $kind
+  if {$slew > [lindex [dict get $kind_worst $kind] 0]} {
+    dict set kind_worst $kind [list $slew $name]
+  }
   if {$slew > $worst} {
     set worst $slew
     set worst_pin $name
@@ -135,8 +160,20 @@ foreach name [dict keys $pins] {
     incr over
   }
 }
+close $listing
+
+foreach kind {pad tree sink} {
+  lassign [dict get $kind_worst $kind] slew name
+  puts [format "clock-slew:   %-4s %5d pins, worst %.3f ns at %s" $kind [dict get $kind_count $kind] $slew $name]
+}
 puts [format "clock-slew: %s corner, %s, %d clock tree pins, worst %.3f ns at %s, %d over %.3f ns" \
   $corner [file tail $constraints] [dict size $pins] $worst $worst_pin $over $limit]
+
+# Fail a tree that was not found, since no pin was then measured
+if {[dict get $kind_count sink] == 0} {
+  puts "clock-slew: FAIL, no clock pin was reached from the clock sources"
+  exit 1
+}
 if {$over > 0} {
   puts "clock-slew: FAIL"
   exit 1
