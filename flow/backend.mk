@@ -24,7 +24,7 @@ VIEWS_DIR ?= $(HANDOFF_LAYOUT)/views
 VIEWS_INPUTS = $(HANDOFF_LAYOUT)/6_finish.sha256 $(HANDOFF_LAYOUT)/7_gds.sha256 $(BACKEND_TCL) \
 	flow/views.tcl $(wildcard constraints/*.sdc) $(wildcard constraints/*.tcl)
 
-.PHONY: cts grt route finish gds views layout-picture
+.PHONY: cts grt route finish gds views layout-picture ir-maps
 
 cts: $(FLOW_BUILD)/4_cts.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
@@ -127,6 +127,37 @@ $(VIEWS_DIR)/wmsp_chip.lef: $(VIEWS_DIR)/views.sha256 $(HANDOFF_LAYOUT)/final.de
 # First clock-to-output entry of out_data[0] in the model of one corner
 VIEW_ARC = awk '/pin\("out_data\[0\]"\)/ {pin = 1} pin && /cell_rise/ {getline; \
 	split($$0, value, /[(",]+/); print value[2]; exit}' $(VIEWS_DIR)/wmsp_chip_$(1).lib
+
+# Voltage maps of both rails in the functional workload and in random-fill
+# shift, drawn from the finished layout into runs/. The functional power of
+# each instance is the sign-off run's own table for that layout.
+IR_MAPS_DIR ?= $(HANDOFF_LAYOUT)/ir_maps
+IR_FUNC_POWER ?= build/signoff/wmsp/power/instances.tsv
+IR_MAP_SETTINGS = QT_QPA_PLATFORM=offscreen IR_OUT=$(IR_MAPS_DIR) IR_DEF=$(HANDOFF_LAYOUT)/final.def \
+	IR_SOURCES=signoff/wmsp.toml
+
+ir-maps: $(IR_MAPS_DIR)/shift_power.tsv flow/ir_maps.tcl signoff/wmsp.toml
+	@test -f $(IR_FUNC_POWER) || \
+	    { echo "ir-maps: FAIL, no functional power table $(IR_FUNC_POWER), which make signoff-run writes"; exit 1; }
+	@for mode in func shift; do \
+	    table=$(IR_FUNC_POWER); [ $$mode = func ] || table=$(IR_MAPS_DIR)/shift_power.tsv; \
+	    echo "flow: IR maps of the $$mode mode, log in $(IR_MAPS_DIR)/$$mode.log"; \
+	    $(IR_MAP_SETTINGS) IR_MODE=$$mode IR_POWER_TABLE=$$table \
+	        openroad -no_splash -threads 4 -exit flow/ir_maps.tcl > $(IR_MAPS_DIR)/$$mode.log 2>&1 || \
+	        { tail -n 20 $(IR_MAPS_DIR)/$$mode.log; exit 1; }; \
+	    grep -E '^ir-maps: .*(power|worst)' $(IR_MAPS_DIR)/$$mode.log; \
+	done
+	@for map in func_VDD func_VSS shift_VDD shift_VSS; do \
+	    cp $(IR_MAPS_DIR)/$$map.png runs/ir_$$map.png; echo "flow: picture runs/ir_$$map.png"; \
+	done
+
+$(IR_MAPS_DIR)/shift_power.tsv: $(HANDOFF_LAYOUT)/final.def flow/shift_power.tcl $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	@echo "flow: shift power, log in $(@D)/shift_power.log"
+	@IR_DEF=$(HANDOFF_LAYOUT)/final.def IR_SDC=$(SHIFT_SDC) IR_SPEF=$(HANDOFF_LAYOUT)/final_core.spef \
+	    IR_POWER_TABLE=$@ openroad -no_splash -threads 4 -exit flow/shift_power.tcl \
+	    > $(@D)/shift_power.log 2>&1 || { tail -n 20 $(@D)/shift_power.log; exit 1; }
+	@grep '^shift-power:' $(@D)/shift_power.log
 
 # Draw the routed layout
 $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def flow/image.tcl
