@@ -14,6 +14,7 @@ include flow/flow.mk
 include tools/equiv.mk
 include checks/checks.mk
 include flow/reports.mk
+include tb/tb.mk
 
 SIGNOFF_CONFIG := signoff/wmsp.toml
 
@@ -37,7 +38,7 @@ model-check:
 	python3 model/gen_cases.py --check
 
 # Landing checks
-ci: model-check bench place gates gates-selftest check-floorplan equiv-placed early
+ci: model-check bench test-mode test-mode-selftest place gates gates-selftest check-floorplan equiv-placed early
 
 # Fail on a constraint that matches nothing, an unconstrained endpoint,
 # an illegal macro or a supply pin off the grid

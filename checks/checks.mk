@@ -12,10 +12,11 @@ export FLOW_BUILD CHECK_BUILD
 
 .PHONY: checks checks-selftest
 checks: check-scan check-bist check-xprop check-xprop-netlist check-utilization check-clock-tree \
-	check-hold-buffers check-shift-groups check-ir-shift check-clock-slew check-signal-layers
+	check-hold-buffers check-shift-groups check-ir-shift check-clock-slew check-signal-layers check-scan-capture
 checks-selftest: check-scan-selftest check-bist-selftest check-xprop-selftest \
 	check-utilization-selftest check-clock-tree-selftest check-hold-buffers-selftest \
-	check-shift-groups-selftest check-ir-shift-selftest check-clock-slew-selftest check-signal-layers-selftest
+	check-shift-groups-selftest check-ir-shift-selftest check-clock-slew-selftest check-signal-layers-selftest \
+	check-scan-capture-selftest
 
 # Pass a selftest only when the check fails on its bad input with the
 # expected line
@@ -33,6 +34,8 @@ define expect_failure
 endef
 
 # Simulation checks
+include checks/scan.mk
+
 .PHONY: check-scan check-bist check-xprop check-xprop-netlist
 check-scan:
 	@SCAN_CHAINS=$(CHECK_CHAINS) checks/scan_shift.sh
