@@ -9,9 +9,11 @@ set layout $::env(IR_DEF)
 set parasitics $::env(IR_SPEF)
 set constraints $::env(IR_SDC)
 set out $::env(IR_OUT)
+set sources [expr {[info exists ::env(IR_SOURCES)] ? $::env(IR_SOURCES) : "signoff/wmsp.toml"}]
 require_file ir-shift $layout
 require_file ir-shift $parasitics
 require_file ir-shift $constraints
+require_file ir-shift $sources
 file mkdir $out
 
 # Load the typical corner, which sets the power
@@ -42,46 +44,44 @@ puts "ir-shift: $layout, [llength $outputs] register outputs toggling 0.5 per 40
 report_power
 
 # Leave out the pads, whose own current does not pass the core grid
+# Quiet their pins rather than set their power to zero, because the grid
+# solver adds each cell's own estimate to a power set for it while the
+# timing views are loaded.
+set pads {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isPad]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power 0.0
+    lappend pads [$inst getName]
   }
 }
+set_power_activity -pins [get_pins -of_objects [get_cells $pads]] -density 0.0
 
-# Feed each net at its supply pads, 30 um inside their inner edge where the
-# ring's pad connections land
-set die [$block getDieArea]
+# Feed each net at the points of the core ring that face its supply pads, as
+# listed for sign-off, each point a 20 um square pin on its layer
+set config [open $sources]
+set text [read $config]
+close $config
+set tech [ord::get_db_tech]
 set worst_pct 0.0
-foreach {net master volts} [list VDD sg13g2_IOPadVdd $supply VSS sg13g2_IOPadVss 0.0] {
-  set sources [open $out/$net.vsrc w]
-  set pads 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
-    set height [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
-    if {$width > $height} {
-      set offset [expr {$height / 2.0 - 30.0}]
-      set y [expr {$y < [$die yMax] / 2.0 / $dbu ? $y + $offset : $y - $offset}]
-    } else {
-      set offset [expr {$width / 2.0 - 30.0}]
-      set x [expr {$x < [$die xMax] / 2.0 / $dbu ? $x + $offset : $x - $offset}]
-    }
-    puts $sources [format "%.2f, %.2f, 12, %.2f" $x $y $volts]
-    incr pads
-  }
-  close $sources
-  if {$pads == 0} {
-    puts "ir-shift: FAIL, no $master pads feed $net"
+foreach {net volts} [list VDD $supply VSS 0.0] {
+  set points [regexp -all -inline "sources\\.$net = \\\[(\[^\n\]*)\\\]" $text]
+  set points [regexp -all -inline {\["(\w+)", ([0-9.]+), ([0-9.]+)\]} [lindex $points 1]]
+  if {[llength $points] == 0} {
+    puts "ir-shift: FAIL, no feed points for $net in $sources"
     exit 1
   }
+  set db_net [$block findNet $net]
+  set pin [odb::dbBPin_create [odb::dbBTerm_create $db_net $net]]
+  set half [expr {10 * $dbu}]
+  foreach {match layer x y} $points {
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    odb::dbBox_create $pin [$tech findLayer $layer] \
+      [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+  }
+  $pin setPlacementStatus FIRM
+  set_pdnsim_net_voltage -net $net -voltage $volts
 
-  analyze_power_grid -net $net -vsrc $out/$net.vsrc -voltage_file $out/$net.csv \
-    -error_file $out/$net.errors
+  analyze_power_grid -net $net -voltage_file $out/$net.csv -error_file $out/$net.errors
 
   # Find the worst node drop in the voltage file
   set file [open $out/$net.csv]
@@ -94,8 +94,8 @@ foreach {net master volts} [list VDD sg13g2_IOPadVdd $supply VSS sg13g2_IOPadVss
   }
   close $file
   set pct [expr {100.0 * $drop / $supply}]
-  puts [format "ir-shift: %s fed by %d pads, worst drop %.2f mV (%.2f%%), %.2f%% at %.2f times the power" \
-    $net $pads [expr {1000 * $drop}] $pct [expr {$scale * $pct}] $scale]
+  puts [format "ir-shift: %s fed at %d points, worst drop %.2f mV (%.2f%%), %.2f%% at %.2f times the power" \
+    $net [expr {[llength $points] / 4}] [expr {1000 * $drop}] $pct [expr {$scale * $pct}] $scale]
   set worst_pct [expr {max($worst_pct, $scale * $pct)}]
 }
 
