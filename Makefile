@@ -65,9 +65,9 @@ gates-selftest: $(FLOW_BUILD)/3_place.odb
 	fi
 
 # Rebuild every result from the RTL to the GDS, run the whole sign-off, then
-# the project's own checks on the same layout
+# the project's own checks and the IR maps on the same layout
 signoff: gds views
-	$(MAKE) -k signoff-run checks
+	$(MAKE) -k signoff-run checks ir-maps
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -D synth=$(SYNTH_DIR) --out build/signoff/wmsp $(SIGNOFF_FLAGS)
