@@ -351,8 +351,6 @@ proc stitch_scan_chains {chain_file} {
     dict incr kinds "$group $root"
   }
 
-  set csv [open $chain_file w]
-  puts $csv "chain,order,instance,x_um,y_um"
   for {set group 0} {$group < 4} {incr group} {
     set flops [lindex $members $group]
     set scan_in [pad_input_net scan_in_$group]
@@ -416,8 +414,6 @@ proc stitch_scan_chains {chain_file} {
         $q connect [odb::dbNet_create $block "scan_chain${group}_q$position"]
       }
       set previous [$q getNet]
-      lassign [inst_center $inst] x y
-      puts $csv [format "%d,%d,%s,%.2f,%.2f" $group $position [$inst getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
       incr position
     }
 
@@ -434,5 +430,147 @@ proc stitch_scan_chains {chain_file} {
     }
     puts "scan: chain $group has $position flops, [format %.1f [expr {100.0 * $position / $total}]]% of the scan flops ([join $mix {, }])"
   }
+
+  # Map the chains as stitched
+  write_chain_map $chain_file
+}
+
+# Scan pins that a net reaches through buffers, delay cells and the inverter
+# pairs of repair: the scan data inputs of flops, and the scan output pads
+# behind their test mode muxes. Each comes with the number of inverters
+# passed, which must be even.
+proc scan_successors {net} {
+  set found {}
+  set nets [list [list $net 0 0]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach item $nets {
+      lassign $item net inverters muxed
+      if {$net eq "NULL" || $inverters > 8} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {$pin eq "SCD"} {
+          lappend found [list flop $inst $inverters]
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+          lappend next [list [[$inst findITerm X] getNet] $inverters $muxed]
+        } elseif {[regexp {^sg13g2_inv_} $master]} {
+          lappend next [list [[$inst findITerm Y] getNet] [expr {$inverters + 1}] $muxed]
+        } elseif {$pin eq "A1" && [regexp {u_scan_out_mux[0-3]$} [$inst getName]]} {
+          lappend next [list [[$inst findITerm X] getNet] $inverters 1]
+        } elseif {$pin eq "c2p" && $muxed && [is_pad $inst]} {
+          lappend found [list pad $inst $inverters]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# Group of the scan clock behind a clock pin, found as clock_root does but
+# through the whole clock tree, which is deeper after clock tree synthesis
+# than clock_root allows
+proc scan_clock_group {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[regexp {u_(core|link)_mux([0-3])[\\/.]+u_cell$} [$inst getName] -> kind group]} {
+      return $group
+    }
+    if {[regexp {u_spi_mux[\\/.]+u_cell$} [$inst getName]]} {
+      return 3
+    }
+    set input NULL
+    foreach pin {A CLK A0} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL"} {
+        break
+      }
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return none
+}
+
+# Follow every chain from its scan input pad to its scan output pad and write
+# the map: one row a flop in shift order, with its chain's group, scan clock,
+# pads and length
+proc write_chain_map {chain_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows {}
+  set limit [llength [$block getInsts]]
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set in_pad [$block findInst "u_pad_scan_in_$chain"]
+    if {$in_pad eq "NULL"} {
+      error "scan: no scan input pad u_pad_scan_in_$chain"
+    }
+    set net [[$in_pad findITerm p2c] getNet]
+
+    # Walk the chain
+    set flops {}
+    set out_pad ""
+    while {$out_pad eq ""} {
+      set found [scan_successors $net]
+      set next_flops [lsearch -all -inline -index 0 $found flop]
+      set pads [lsearch -all -inline -index 0 $found pad]
+      foreach hit $found {
+        if {[lindex $hit 2] % 2 != 0} {
+          error "scan: chain $chain reaches [[lindex $hit 1] getName] inverted after [llength $flops] flops"
+        }
+      }
+      if {[llength $next_flops] == 1 && [llength $pads] == 0} {
+        set inst [lindex $next_flops 0 1]
+        lappend flops $inst
+        set net [[$inst findITerm Q] getNet]
+        if {[llength $flops] > $limit} {
+          error "scan: chain $chain runs in a loop"
+        }
+      } elseif {[llength $next_flops] == 0 && [llength $pads] == 1} {
+        set out_pad [[lindex $pads 0 1] getName]
+      } else {
+        error "scan: chain $chain reaches [llength $next_flops] flops and [llength $pads] pads after [llength $flops] flops"
+      }
+    }
+
+    # Take the group from the scan clock of every flop
+    set groups {}
+    foreach inst $flops {
+      set group [scan_clock_group [[$inst findITerm CLK] getNet]]
+      if {$group ni $groups} {
+        lappend groups $group
+      }
+    }
+    if {[llength $groups] != 1 || $groups eq "none"} {
+      error "scan: chain $chain has flops on the scan clocks of groups [join $groups {, }]"
+    }
+
+    set length [llength $flops]
+    set position 0
+    foreach inst $flops {
+      lassign [inst_center $inst] x y
+      lappend rows [format "%d,%d,%s,%.2f,%.2f,%d,scan_clk%d,%s,%s,%d" $chain $position [$inst getName] \
+        [expr {$x / $dbu}] [expr {$y / $dbu}] $groups $groups [$in_pad getName] $out_pad $length]
+      incr position
+    }
+    puts "scan: map chain $chain, group $groups on scan_clk$groups, $length flops from [$in_pad getName] to $out_pad"
+  }
+
+  set csv [open $chain_file w]
+  puts $csv "chain,order,instance,x_um,y_um,group,scan_clock,scan_in_pad,scan_out_pad,length"
+  puts $csv [join $rows "\n"]
   close $csv
 }
