@@ -23,6 +23,14 @@ puts "cts: moved $pulled SRAM capture flops next to their macros"
 # are the trunk from the pad and the branches above the leaf buffers.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
+# Aim the tree below the clock slew limit
+# The tree builder takes its slew aim from the clock path limit of the
+# constraints. Built for the full 0.25 ns, the tree had 0.20 ns of core_clk
+# skew and 0.13 ns between the SRAMs and their capture flops in its estimate,
+# against 0.08 and 0.05 ns when built for 0.15 ns. The constraints read after
+# the tree restore the limit.
+set_max_transition 0.15 -clock_path [all_clocks]
+
 # Build the trees
 # Every cell in the library has a fanout limit of 8, which binds the leaf
 # clusters too. A cluster spans at most 100 um, because a leaf that joined the
@@ -38,6 +46,19 @@ clock_tree_synthesis \
     -max_skew 0.2 \
     -apply_ndr none \
     -no_gate_clones
+
+# Drive the forwarded clock from a buffer at its gate
+# The output clock gate is a weak cell that sits with the formatter, about
+# 0.9 mm from the out_clk pad, and left 0.93 ns of slew at the pad input at
+# the slow corner. A strong buffer beside the gate drives the long wire.
+set forward_pin [[[ord::get_db_block] findInst u_pad_out_clk] findITerm c2p]
+set forward_gate [[[$forward_pin getNet] getFirstOutput] getInst]
+insert_buffer -buffer_cell sg13g2_buf_16 -net [[$forward_pin getNet] getName] \
+    -buffer_name out_clk_driver -net_name out_clk_forward
+set forward_driver [[[$forward_pin getNet] getFirstOutput] getInst]
+$forward_driver setLocation {*}[$forward_gate getLocation]
+$forward_driver setPlacementStatus PLACED
+puts "cts: out_clk pad driven by [$forward_driver getName] beside [$forward_gate getName]"
 
 # Give the core clock trunk double width and spacing
 create_ndr -name clock_trunk -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
