@@ -650,7 +650,7 @@ the same 0.10 ns. The SRAM tables move further, most of all the input hold
 time. A macro shares its leaf branch with its capture flops, so both see
 nearly the same slew, and the hold repair works with the slews of the built
 tree. The routed tree keeps every macro clock pin at 0.08 ns or less at the
-slow corner (0.114 ns in the third sign-off run).
+slow corner (0.114 ns in sign-off run S3).
 
 The tree builder takes its slew aim from the clock path limit, so the clock
 tree stage sets 0.15 ns before it builds the trees and reads the constraints
@@ -658,21 +658,22 @@ again afterwards. Built for the full 0.25 ns, the estimated tree had 0.20 ns
 of core_clk skew and 0.13 ns between the SRAMs and their capture flops,
 against 0.08 and 0.05 ns when built for 0.15 ns.
 
-The only pins over the limit in the third sign-off run were on the forwarded
+The only pins over the limit in sign-off run S3 were on the forwarded
 clock. The output clock gate sits with the formatter and drove the 0.9 mm
 wire to the out_clk pad by itself. A ``sg13g2_buf_16`` placed beside the gate
-now drives that wire. The table gives the worst clock tree pin of each run at
-each corner. It is the same in every mode, except that the scan modes have no
-spi_sclk pad pin in the tree.
+now drives that wire. The table gives the worst clock tree pin of each
+layout. The scan modes have no spi_sclk pad pin in their trees.
 
-=============== ======================= ==================================
-Corner          Third sign-off run      Clock tree built for 0.15 ns
-=============== ======================= ==================================
-slow            0.931 ns, out_clk pad   0.215 ns, spi_sclk pad (0.203 ns,
-                                        core_clk pad, in shift and capture)
-typical         0.613 ns, out_clk pad   0.138 ns, spi_sclk pad
-fast            0.405 ns, out_clk pad   0.125 ns, ``u_spi_mux``
-=============== ======================= ==================================
+======= ============== ====================== ===============================
+Corner  Modes          Sign-off run S3        Clock tree built for 0.15 ns
+======= ============== ====================== ===============================
+slow    func, mbist    0.931 ns, out_clk pad  0.215 ns, spi_sclk pad
+slow    shift, capture 0.931 ns, out_clk pad  0.203 ns, core_clk pad
+typical func, mbist    0.613 ns, out_clk pad  0.138 ns, spi_sclk pad
+typical shift, capture 0.613 ns, out_clk pad  0.130 ns, core_clk pad
+fast    func, mbist    0.405 ns, out_clk pad  0.125 ns, ``u_spi_mux`` input
+fast    shift, capture 0.405 ns, out_clk pad  0.089 ns, tree buffer input
+======= ============== ====================== ===============================
 
 At the slow corner the worst buffer, inverter or mux pin is now 0.161 ns and
 the worst register or macro clock pin 0.126 ns, so the pad cells set the
@@ -681,7 +682,9 @@ routed layout of this tree passed the sign-off timing checks (constraints,
 clocks, slew and load, slack) in all four modes, with 0.599 ns of setup slack
 at the slow corner and 0.061 ns of hold slack at the fast corner, and the
 project's clock tree check gives 2.53 ns insertion, 0.107 ns core_clk skew and
-0.069 ns between each SRAM and its capture flops.
+0.069 ns between each SRAM and its capture flops. This layout was rebuilt from
+the placement of sign-off run S3 and was not taken to GDS, so the
+routing, DRC, LVS and IR checks were not run on it.
 
 The timer leaves a ``-clock_path`` limit out of its own slew check once the
 clocks are propagated, so sign-off does not hold the tree to it. The
