@@ -26,6 +26,7 @@ module scan_tb;
     int          flush_errors [GROUPS];
     int          random_errors [GROUPS];
     int          order_errors [GROUPS];
+    int          pad_errors [GROUPS];
     int          seed = 1;
 
     wmsp_chip dut (
@@ -51,7 +52,7 @@ module scan_tb;
     );
 
     // Chain map: MAP_LENGTH, MAP_OFFSET and map_q, the Q pin of every flop
-    // in map order
+    // in map order, with the stated length and the pins of the map's pads
     `include "scan_map.svh"
 
     // Tester clock, 100 MHz
@@ -102,6 +103,17 @@ module scan_tb;
 
         for (int e = 0; e < flush_edges + random_edges; e++) begin
             @(negedge group_clock[g]);
+
+            // See the map's pads at both chain ends
+            if (map_in_port[g] !== scan_in[g] || map_in_core[g] !== scan_in[g] ||
+                map_first_scan_d[g] !== scan_in[g] || map_out_port[g] !== scan_out[g] ||
+                map_out_core[g] !== map_q[MAP_OFFSET[g] + length[g] - 1]) begin
+                if (pad_errors[g] == 0) begin
+                    $display("scan: chain %0d pads %s and %s do not carry the chain ends at %t",
+                             g, MAP_IN_PAD[g], MAP_OUT_PAD[g], $realtime);
+                end
+                pad_errors[g]++;
+            end
 
             // Read the chain end after edge e - 1
             if (e > 0) begin
@@ -154,6 +166,7 @@ module scan_tb;
             flush_errors[g] = 0;
             random_errors[g] = 0;
             order_errors[g] = 0;
+            pad_errors[g] = 0;
         end
         void'($value$plusargs("seed=%d", seed));
 
@@ -190,13 +203,14 @@ module scan_tb;
 
         for (int g = 0; g < GROUPS; g++) begin
             string verdict = "pass";
-            if (length[g] == 0 || measured[g] != length[g] || flush_errors[g] != 0 ||
-                random_errors[g] != 0 || order_errors[g] != 0) begin
+            if (length[g] == 0 || measured[g] != length[g] || measured[g] != MAP_STATED_LENGTH[g] ||
+                flush_errors[g] != 0 || random_errors[g] != 0 || order_errors[g] != 0 || pad_errors[g] != 0) begin
                 verdict = "FAIL";
                 failures++;
             end
-            $display("scan: chain %0d map length %0d, measured %0d, errors %0d flush, %0d random, %0d order, %s",
-                     g, length[g], measured[g], flush_errors[g], random_errors[g], order_errors[g], verdict);
+            $display("scan: chain %0d map length %0d (stated %0d), measured %0d, %s to %s, errors %0d pad, %0d flush, %0d random, %0d order, %s",
+                     g, length[g], MAP_STATED_LENGTH[g], measured[g], MAP_IN_PAD[g], MAP_OUT_PAD[g], pad_errors[g],
+                     flush_errors[g], random_errors[g], order_errors[g], verdict);
         end
         if (failures == 0) begin
             $display("scan: PASS, every chain shifts its map length");
