@@ -13,8 +13,8 @@ chains=${SCAN_CHAINS:-$flow/chains.csv}
 
 # A chain map newer than the final netlist comes from a placement that is not
 # routed yet, so take that placement's netlist
-if [ -z "${SCAN_NETLIST:-}" ] && [ "$netlist" = "$flow/final.v" ] && [ "$chains" -nt "$netlist" ] &&
-    [ -f "$flow/3_place.v" ]; then
+if [ -z "${SCAN_NETLIST:-}" ] && [ "$netlist" = "$flow/final.v" ] && [ "$chains" = "$flow/chains.csv" ] &&
+    [ "$chains" -nt "$netlist" ] && [ -f "$flow/3_place.v" ]; then
     echo "$check: $chains is newer than $netlist, taking $flow/3_place.v"
     netlist=$flow/3_place.v
 fi

@@ -26,6 +26,7 @@ module scan_capture_tb;
     int          seed = 1;
     int          capture_cycles = 1;
     real         cycle_start;
+    int          longest;
 
     // Chain traffic by group and edge
     logic        applied [GROUPS][MAX_EDGES];
@@ -142,8 +143,6 @@ module scan_capture_tb;
             end
         end
     endtask
-
-    int longest;
 
     initial begin
         void'($value$plusargs("seed=%d", seed));
