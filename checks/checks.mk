@@ -16,7 +16,7 @@ checks: check-scan check-bist check-xprop check-xprop-netlist check-utilization 
 checks-selftest: check-scan-selftest check-bist-selftest check-xprop-selftest \
 	check-utilization-selftest check-clock-tree-selftest check-hold-buffers-selftest \
 	check-shift-groups-selftest check-ir-shift-selftest check-clock-slew-selftest check-signal-layers-selftest \
-	check-scan-capture-selftest
+	check-scan-capture-selftest check-scan-map-selftest
 
 # Pass a selftest only when the check fails on its bad input with the
 # expected line
