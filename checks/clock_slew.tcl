@@ -135,11 +135,14 @@ set worst_pin ""
 set over 0
 set kind_worst [dict create pad {0.0 -} tree {0.0 -} sink {0.0 -}]
 set kind_count [dict create pad 0 tree 0 sink 0]
+set unmatched 0
 set listing [open $::env(SLEW_PINS) w]
 puts $listing "pin kind slew_ns"
 foreach name [lsort [dict keys $pins]] {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
+    puts "clock-slew:   $name not found by the timer"
+    incr unmatched
     continue
   }
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
@@ -172,6 +175,10 @@ puts [format "clock-slew: %s corner, %s, %d clock tree pins, worst %.3f ns at %s
 # Fail a tree that was not found, since no pin was then measured
 if {[dict get $kind_count sink] == 0} {
   puts "clock-slew: FAIL, no clock pin was reached from the clock sources"
+  exit 1
+}
+if {$unmatched > 0} {
+  puts "clock-slew: FAIL, $unmatched clock tree pins were not measured"
   exit 1
 }
 if {$over > 0} {
