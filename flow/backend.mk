@@ -5,11 +5,11 @@
 PLACE_DB ?= $(FLOW_BUILD)/3_place.odb
 SHIFT_SDC ?= constraints/wmsp_shift.sdc
 SET_RC_TCL ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-export PLACE_DB SHIFT_SDC SET_RC_TCL PRE_CTS_TCL PRE_GLOBAL_ROUTE_TCL
+export PLACE_DB SHIFT_SDC SET_RC_TCL PRE_CTS_TCL CTS_OPTIONS_TCL PRE_GLOBAL_ROUTE_TCL
 
 BACKEND_TCL = flow/corners.tcl flow/stages.tcl
 TIMING_INPUTS = $(SDC) $(SHIFT_SDC) $(wildcard constraints/*.tcl) $(SET_RC_TCL)
-CTS_INPUTS = $(PLACE_DB) $(BACKEND_TCL) flow/cts.tcl $(TIMING_INPUTS) $(PRE_CTS_TCL)
+CTS_INPUTS = $(PLACE_DB) $(BACKEND_TCL) flow/cts.tcl $(TIMING_INPUTS) $(PRE_CTS_TCL) $(CTS_OPTIONS_TCL)
 GRT_INPUTS = $(FLOW_BUILD)/4_cts.sha256 $(BACKEND_TCL) flow/global_route.tcl \
 	$(TIMING_INPUTS) $(PRE_GLOBAL_ROUTE_TCL)
 ROUTE_INPUTS = $(FLOW_BUILD)/5_1_grt.sha256 $(BACKEND_TCL) flow/route.tcl $(TIMING_INPUTS)

@@ -34,18 +34,18 @@ set_max_transition 0.15 -clock_path [all_clocks]
 # Build the trees
 # Every cell in the library has a fanout limit of 8, which binds the leaf
 # clusters too. A cluster spans at most 100 um, because a leaf that joined the
-# BIST clock pin of u_free to u_ref1 left 0.73 ns of slew at the far pin.
-# Gate copies are barred because the constraints name the pins of the group
-# clock muxes and the output clock gate.
+# BIST clock pin of u_free to u_ref1 left 0.73 ns of slew at the far pin. The
+# router's own options (a skew bound, no gate copies) come from its hook.
+set cts_options {}
+run_hook CTS_OPTIONS_TCL
 estimate_parasitics -placement
 clock_tree_synthesis \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -root_buf sg13g2_buf_16 \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 100 \
-    -max_skew 0.2 \
     -apply_ndr none \
-    -no_gate_clones
+    {*}$cts_options
 
 # Drive the forwarded clock from a buffer at its gate
 # The output clock gate is a weak cell that sits with the formatter, about
