@@ -2,5 +2,5 @@
 
 SET_RC_TCL ?= tools/hooks/set_rc.tcl
 PRE_CTS_TCL ?= tools/hooks/effort.tcl
-CTS_OPTIONS_TCL ?= tools/hooks/cts.tcl
+PNR_OPTIONS_TCL ?= tools/hooks/options.tcl
 PRE_GLOBAL_ROUTE_TCL ?= tools/hooks/effort.tcl
