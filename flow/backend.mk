@@ -5,15 +5,15 @@
 PLACE_DB ?= $(FLOW_BUILD)/3_place.odb
 SHIFT_SDC ?= constraints/wmsp_shift.sdc
 SET_RC_TCL ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-export PLACE_DB SHIFT_SDC SET_RC_TCL PRE_CTS_TCL CTS_OPTIONS_TCL PRE_GLOBAL_ROUTE_TCL
+export PLACE_DB SHIFT_SDC SET_RC_TCL PRE_CTS_TCL PNR_OPTIONS_TCL PRE_GLOBAL_ROUTE_TCL
 
 BACKEND_TCL = flow/corners.tcl flow/stages.tcl
 TIMING_INPUTS = $(SDC) $(SHIFT_SDC) $(wildcard constraints/*.tcl) $(SET_RC_TCL)
-CTS_INPUTS = $(PLACE_DB) $(BACKEND_TCL) flow/cts.tcl $(TIMING_INPUTS) $(PRE_CTS_TCL) $(CTS_OPTIONS_TCL)
+CTS_INPUTS = $(PLACE_DB) $(BACKEND_TCL) flow/cts.tcl $(TIMING_INPUTS) $(PRE_CTS_TCL) $(PNR_OPTIONS_TCL)
 GRT_INPUTS = $(FLOW_BUILD)/4_cts.sha256 $(BACKEND_TCL) flow/global_route.tcl \
 	$(TIMING_INPUTS) $(PRE_GLOBAL_ROUTE_TCL)
 ROUTE_INPUTS = $(FLOW_BUILD)/5_1_grt.sha256 $(BACKEND_TCL) flow/route.tcl $(TIMING_INPUTS)
-FINISH_INPUTS = $(FLOW_BUILD)/5_route.sha256 $(BACKEND_TCL) flow/finish.tcl $(TIMING_INPUTS)
+FINISH_INPUTS = $(FLOW_BUILD)/5_route.sha256 $(BACKEND_TCL) flow/finish.tcl $(TIMING_INPUTS) $(PNR_OPTIONS_TCL)
 GDS_INPUTS = $(FLOW_BUILD)/6_finish.sha256 flow/gds.py flow/fill.py
 
 # Layout that the hand-off views and IR maps are made from, and their folders.
@@ -22,7 +22,7 @@ GDS_INPUTS = $(FLOW_BUILD)/6_finish.sha256 flow/gds.py flow/fill.py
 HANDOFF_LAYOUT ?= $(FLOW_BUILD)
 VIEWS_DIR ?= $(HANDOFF_LAYOUT)/views
 VIEWS_INPUTS = $(HANDOFF_LAYOUT)/6_finish.sha256 $(HANDOFF_LAYOUT)/7_gds.sha256 $(BACKEND_TCL) \
-	flow/views.tcl $(wildcard constraints/*.sdc) $(wildcard constraints/*.tcl)
+	flow/views.tcl flow/mode_sdc.tcl $(wildcard constraints/*.sdc) $(wildcard constraints/*.tcl)
 
 .PHONY: cts grt route finish gds views layout-picture ir-maps
 
@@ -115,6 +115,12 @@ $(VIEWS_DIR)/wmsp_chip.lef: $(VIEWS_DIR)/views.sha256 $(HANDOFF_LAYOUT)/final.de
 	    VIEW_CORNER=$$corner VIEWS_LAYOUT=$(HANDOFF_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) \
 	        $(PNR) flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 || \
 	        { tail -n 20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	done
+	@for mode in func mbist shift capture; do \
+	    echo "flow: constraints of the $$mode mode, log in $(VIEWS_DIR)/$$mode.log"; \
+	    VIEW_MODE=$$mode VIEW_CORNER=slow VIEWS_LAYOUT=$(HANDOFF_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) \
+	        $(PNR) flow/mode_sdc.tcl > $(VIEWS_DIR)/$$mode.log 2>&1 || \
+	        { tail -n 20 $(VIEWS_DIR)/$$mode.log; exit 1; }; \
 	done
 	@cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/final.spef \
 	    $(HANDOFF_LAYOUT)/chains.csv $(VIEWS_DIR)/

@@ -37,7 +37,7 @@ set_max_transition 0.15 -clock_path [all_clocks]
 # BIST clock pin of u_free to u_ref1 left 0.73 ns of slew at the far pin. The
 # router's own options (a skew bound, no gate copies) come from its hook.
 set cts_options {}
-run_hook CTS_OPTIONS_TCL
+run_hook PNR_OPTIONS_TCL
 estimate_parasitics -placement
 clock_tree_synthesis \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \

@@ -24,9 +24,11 @@ write_sdc $build_dir/final.sdc
 
 # Extract the routed design
 # The port nets join their pad and bond pad by pin shapes alone, which the
-# extraction counts as opens, so those faults are let pass.
+# extraction counts as opens, so the router's hook lets those faults pass.
+set extract_options {}
+run_hook PNR_OPTIONS_TCL
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules -allow_connection_faults
+extract_parasitics -ext_model_file $rules {*}$extract_options
 write_spef $build_dir/final.spef
 
 # Time the core nets with the extraction and the port nets with estimates

@@ -24,13 +24,8 @@ read_spef $layout_dir/final_core.spef
 write_timing_model -library_name wmsp_chip_$corner $views_dir/wmsp_chip_$corner.lib
 puts "views: wrote $views_dir/wmsp_chip_$corner.lib"
 
-# Write the abstract and the constraints of every mode once
+# Write the abstract once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/wmsp_chip.lef
   puts "views: wrote $views_dir/wmsp_chip.lef"
-  foreach mode {func mbist shift capture} {
-    read_sdc -mode $mode constraints/wmsp_$mode.sdc
-    write_sdc -mode $mode $views_dir/wmsp_chip_$mode.sdc
-    puts "views: wrote $views_dir/wmsp_chip_$mode.sdc"
-  }
 }
