@@ -71,7 +71,12 @@ foreach line [split [read $list] "\n"] {
     lappend sources [file join $root $line]
 }
 close $list
-read_rtl -top wmsp_chip -parameter LANES=$lanes {*}$sources
+# Name array bits as sign-off reads them
+# Bits of unpacked arrays are counted over the whole array, as the reader of
+# sign-off's RTL check counts them. Named by element, the labeler's one-bit
+# array lb_valid paired bit i with element 63 - i there, and every register
+# behind it failed the check.
+read_rtl -top wmsp_chip -parameter LANES=$lanes -arrays bits {*}$sources
 
 # Read the functional constraints
 read_sdc $root/constraints/wmsp_func.sdc
