@@ -177,10 +177,3 @@ sources.VSS = [["TopMetal2", 532.0, 2589.18], ["TopMetal2", 2548.0, 2589.18], ["
 [[timing.macro_pin]]
 name = ["u_pad_*/pad"]
 reason = "the output pad cells' Liberty limits (about 2.1 pF, 1.2 ns) are below the board load of 5 pF that the specification sets, and their delay tables cover that load"
-
-# Synthesis shares and re-encodes state inside the labeler, so its
-# registers' next-state functions don't pair with the RTL's one to one;
-# make equiv-placed proves the whole netlist equal to the RTL
-[[retimed]]
-registers = ["u_core.u_labeler.*"]
-reason = "synthesis restructures the labeler's state across its registers; the placed netlist is proved sequentially equal to the RTL by the equivalence check of the flow"
