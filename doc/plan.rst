@@ -882,3 +882,10 @@ value for three cycles, the strobe is four cycles wide) is armed in every run.
 The netlist simulations run the same bench from a random and an all-ones start
 state. A scan shift simulation drives every chain end to end, and a short
 four-state simulation shows that no control output is unknown after reset.
+
+Sign-off proves the final netlist equal to the RTL register by register and
+pairs the flops of the two by name. Synthesis therefore names the bits of an
+unpacked array as the check's reader does, counted over the whole array with
+element 0 at the high end (``lb_valid[63]`` is the flag of column 0). No
+register is listed as moved by synthesis. The few wide sums and products
+whose proof stays undecided rest on the check's random runs.
