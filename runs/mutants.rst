@@ -12,7 +12,9 @@ You can repeat the runs from the project's root. Runs m1, m2 and m3 below
 are output folders of the second command (m2 ran the mutants alone), taken
 before the map fix, before the new test and after it. The three-root test
 was measured in the folders of the middle pair of commands, and the sweep
-hold fix in the folder of the last command.
+hold fix in the folder of the fifth. The last three commands give the
+survivors of the latest draw, the equivalence runs that answer them and the
+figures after them.
 
 .. code-block:: sh
 
@@ -21,6 +23,9 @@ hold fix in the folder of the last command.
    signoff run signoff/wmsp.toml --only lock,design,bench --out build/mutants2/bench
    signoff run signoff/wmsp.toml --only coverage,mutants --out build/mutants2/m1
    signoff run signoff/wmsp.toml --only lock,design,bench,coverage,mutants --out build/deadlock/m
+   signoff run signoff/wmsp.toml --only lock,design,bench,coverage,mutants --out build/mut7/m0
+   EQUIV_BUDGET_S=900 tools/mutant_equiv.sh
+   signoff run signoff/wmsp.toml --only lock,design,bench,coverage,mutants --out build/mut7/m1
 
 First failure
 -------------
@@ -61,50 +66,170 @@ Survivors
 ---------
 
 The first complete run (m2) caught 26 of 30 overall and 11 of 20 in control
-logic. Three survivors were answered by a test in the ``exhaustion`` run
-(7cad25f). After the scene, the bench builds three frames of its own in
-which a path reaches the later of two bubbles at (10, 20). That label is
-looked up and cached there and then loses the union, so the crossings that
-follow must find the winner in the root cache. The frames start right after
-the exhaustion scene, so every label comes from those that its sweeps
-released. Void crossings read 0 and gas crossings 4095, which gives void
-fractions of exactly 255 and 0, and the bench checks the one BUBBLE record
-word by word against sums it makes itself.
+logic. Three of its survivors were then caught by frames that the
+``exhaustion`` run builds after its scene (7cad25f), in which a path reaches
+the later of two bubbles at (10, 20) through a cached root. They were both
+``!sweep_hold`` mutants of ``release_now`` and the ``walk_done`` inversion for
+``cache_root``. The three-root frames of the next section caught a fourth.
+Mutant numbers belong to one draw, so each section uses those of its own run.
 
-====== ======================================================= ==================================================
-Mutant Change                                                  Result with the new test
-====== ======================================================= ==================================================
-24     ``labeler.sv:704`` ``!sweep_hold`` inverted in          caught, no BUBBLE packet for the joined bubbles
-       ``release_now``
-94     ``labeler.sv:704`` ``!sweep_hold`` stuck at 0           caught, no BUBBLE packet for the joined bubbles
-110    ``labeler.sv:1053`` ``walk_done`` inverted for          caught, volume and sums too large (the stale root
-       ``cache_root``                                          joined again at every crossing)
-====== ======================================================= ==================================================
+The draw of run ``build/mut7/m0`` left nine survivors. Survivor 21 holds off
+the test-mode bypass of the link reset synchronizer, and the test-mode episode
+of the ``resets`` run now catches it (see Results). None of the other eight
+can be reached by a legal use of the chip. The specification asks for
+``rst_n`` to stay low for at least four core_clk cycles with the clocks
+running, port A of the output FIFO is read only by BIST, and at LANES 1 no
+entry has a padded lane. So none of them got a bench test, and ``tb/`` is
+unchanged. Each was instead compared with the original RTL in an equivalence
+run, as the next section describes. The evidence names the run.
 
-The other survivors change no output that a test can reach:
+====== ============================ ============== ====================================================
+Mutant Change                       Answer         Evidence
+====== ============================ ============== ====================================================
+9      sram_2p_256x32.sv:98,        equal          m9: the BIST controller with the output FIFO
+       u_ofifo.a_rdata[16] stuck at                wrapper, macro as a box. Port A is read only by
+       0 on the hold path                          BIST, which uses the data in the cycle after each
+                                                   capture. A whole-core run stopped undecided after
+                                                   713 s
+10     sram_1p_512x16.sv:47,        equal, given   m10: the wrapper behind the core reset synchronizer,
+       u_free.read_q never reset    the reset      with both ports idle in reset, because the labeler
+                                    protocol       resets into its init walk and the BIST controller to
+                                                   idle
+94     calib.sv:220, ref_ack never  equal, given   m94: the calibration unit behind the core reset
+       reset                        the reset      synchronizer, with the register requests low in
+                                    protocol       reset. m94d, the same with rst_n applied directly,
+                                                   comes out different
+95     sram_1p_512x16.sv:62, u_free not shown      m95 finds a difference with the macro as a box,
+       read data captured in every                 whose data may change without a read. k95, the whole
+       cycle                                       core with the kit's model of the macro, stopped
+                                                   undecided
+100    adc_rx.sv:442, !soft_clear   equal          m100a: clock_reset never raises pipe_clear without
+       stuck at 1 in the condition                 fifo_clear. m100: adc_rx given that rule
+       of emit
+102    labeler_map.sv:200,          equal at LANES m102: the labeler with the lane of every offered
+       advance_count[0] stuck at 1  1              entry valid, as the calibration unit delivers it at
+       in the map position                         LANES 1
+106    closer.sv:289, rec_saturated different,     not run. The stored saturated bit is 1 only after a
+       loaded in every cycle        open           bubble's sums overflow, which takes at least 2^20
+                                                   frames, and the mutant then reports the bit of
+                                                   whichever feature record was read last
+110    closer.sv:224, word_index[0] equal while a  m110: the closer with rec_word and rec_last compared
+       inverted while a label is    record is      only with rec_valid
+       skipped                      valid
+====== ============================ ============== ====================================================
 
-====== ======================================================= ==================================================
-Mutant Change                                                  Why no test sees it
-====== ======================================================= ==================================================
-9      ``u_ofifo.a_rdata[16]`` stuck at 0 on the hold path     port A of the output FIFO is read only by BIST,
-                                                               which compares the data in the cycle after capture
-10     ``u_free.read_q`` never reset                           the clock runs during reset, so it clears on the
-                                                               first edge
-21     test-mode bypass of the link reset synchronizer         seen only with ``test_mode`` high, where the bench
-       held off                                                does not run
-95     ``calib.ref_ack`` never reset                           cleared on the first clock edge of the reset,
-                                                               because all its inputs are in reset
-96     ``u_free`` read data captured in every cycle            the free queue and BIST use the data only in the
-                                                               cycle after the read, when it is the same
-101    ``adc_rx`` ``emit`` ignores ``soft_clear``              ``core_clear`` is high in every cycle in which
-                                                               ``soft_clear`` is, so ``emit`` stays low
-103    ``advance_count[0]`` stuck at 1 in the map position     at LANES 1 every entry has one valid lane, so the
-                                                               count is always 1
-107    ``rec_saturated`` loaded in every cycle                 the saturated bit of every stored record is 0, so
-                                                               the register never changes
-111    ``word_index[0]`` inverted while a label is skipped     the index is cleared before the next record or
-                                                               FRAME_END packet uses it
-====== ======================================================= ==================================================
+Equivalence runs
+----------------
+
+``tools/mutant_equiv.sh`` works through ``tests/equiv/proofs.txt``. For each
+run it copies the listed sources twice into ``build/mut7/equiv/RUN``, applies
+the run's patch to one copy, reads both copies with Yosys and compares them
+with the equivalence checker from a reset. Registers are not paired one to
+one, so a mutant whose registers hold other values while its outputs agree
+still counts as equal. The reset is held for four cycles at the start, the
+minimum length of ``rst_n`` in the specification, and is a free input after
+that. A reset is taken to end after a clock edge, because every reset of the
+chip is released by a synchronizer flop. A run passes only when the checker
+proves a mutant equal or shows a control different, so an undecided run
+fails. You can run the whole list or single runs by name, and
+``EQUIV_BUDGET_S`` sets the budget of each run (600 s by default):
+
+.. code-block:: sh
+
+   tools/mutant_equiv.sh
+   tools/mutant_equiv.sh m94 m94d c4
+
+Runs named m or c compare one unit, or a few, inside a view from
+``tests/equiv``. A view passes the units' ports through and adds only what
+the rest of the core guarantees at them. The SRAM macros are boxes, compared
+at their pins, so their read data may change in any cycle. Mutants 10 and 94
+are equal only because the clock runs during a reset, so their views release
+the reset through the chip's own synchronizer (``reset_sync``), which keeps
+the unit in reset for at least two rising edges after every ``rst_n`` pulse.
+
+================ ====================================================================================
+View             What it adds to the unit
+================ ====================================================================================
+bist_fifo_view   mbist with the output FIFO wrapper. Port A takes no functional read, as the output
+                 unit ties its read enable low, and port B runs on the core clock, as during BIST
+free_view        the free-label SRAM wrapper behind the core reset synchronizer, with both ports idle
+                 in reset
+bist_free_view   mbist with the free-label queue and its SRAM wrapper, the labeler's init state as
+                 one input
+calib_view       calib behind the core reset synchronizer. The register requests are low in reset,
+                 and ref_ack is hidden in reset, because the register file that reads it shares that
+                 reset
+clock_reset_view pipe_clear alone, which run m100a compares with pipe_clear masked by fifo_clear
+adc_rx_view      adc_rx whose soft_clear rises only with core_clear
+labeler_view     the labeler at LANES 1 with cal_lane_valid high whenever cal_valid is
+closer_view      the closer with rec_word and rec_last hidden while rec_valid is low, since the
+                 output unit takes them only with it
+================ ====================================================================================
+
+Run k95 compares the whole of ``wmsp_core`` at LANES 1 with ``test_mode``
+and ``scan_en`` held at 0, with the kit's behavioural model (``FUNCTIONAL``)
+for the two 512 x 16 macros, whose read data changes only on a read. Its
+patch mutates the ``u_free`` instance alone, because ``u_parent`` uses the
+same wrapper.
+
+Each view was also run once with a mutant that really changes the design, and
+every such control came out different. Controls c4, c7, c28, c105 and c112
+are mutants 4, 7, 28, 105 and 112 of the same draw, which the bench catches.
+The others were written for their view: c100a never raises ``fifo_clear``,
+c_rq and c_rq95 mark writes instead of reads in the read flag of the
+free-label SRAM wrapper, and m94d is mutant 94 with ``rst_n`` applied to the
+calibration unit directly.
+
+====== ================ ======================== ========= ================ ======
+Run    View or top      Patch                    Expected  Result           Time
+====== ================ ======================== ========= ================ ======
+m9     bist_fifo_view   m9_ofifo_hold_bit        equal     equal            6 s
+c112   bist_fifo_view   c112_element_down        different different        0 s
+m10    free_view        m10_read_q_reset         equal     equal            0 s
+c_rq   free_view        c_read_q_on_write        different different        0 s
+m94    calib_view       m94_ref_ack_reset        equal     equal            7 s
+m94d   calib_view       m94_without_synchronizer different different        2 s
+c4     calib_view       c4_s3_tag                different different        0 s
+m95    bist_free_view   m95_rdata_every_cycle    equal     different (miss) 1 s
+c_rq95 bist_free_view   c_read_q_on_write        different different        1 s
+k95    wmsp_core        m95_free_instance        equal     undecided (miss) 540 s
+m100a  clock_reset_view m100_clear_order         equal     equal            0 s
+c100a  clock_reset_view c_fifo_clear             different different        0 s
+m100   adc_rx_view      m100_emit_clear          equal     equal            1 s
+c28    adc_rx_view      c28_padding_pop          different different        3 s
+m102   labeler_view     m102_advance_count       equal     equal            66 s
+c105   labeler_view     c105_read_word           different different        39 s
+m110   closer_view      m110_word_index          equal     equal            8 s
+c7     closer_view      c7_rec_volume            different different        8 s
+====== ================ ======================== ========= ================ ======
+
+The times come from a shared machine, partly while the mutation check ran.
+
+Mutant 95 is not shown equal. Its argument rests on the macro, whose read
+data changes only with a read, and on the queue reading the macro at least
+once after each reset before BIST can start. In run m95 the macro is a box,
+whose read data may change without a read, and the checker finds a
+difference at the queue's label output. That trace was not followed further.
+Run k95, which has the kit's model, stopped undecided after 540 s without a
+relation between the registers of the two sides. Both runs stay in the list
+as misses.
+
+Mutant 106 is a real difference. The saturated bit of a stored record is set
+only when a sum overflows, which takes at least 2^20 frames of one bubble, so
+no bench run reaches it and no equivalence run could pass. It stays a
+survivor.
+
+Mutant 110 is equal at the closer's ports while ``rec_valid`` is high. The
+output unit stages ``rec_word`` in every cycle without a void word, so the
+mutant still changes the data pins of ``u_ofifo`` in cycles without a write,
+a change to a RAM's pins while idle.
+
+A whole-core run of mutant 9 also stopped undecided after 713 s, so it was
+dropped from the list, and mutant 9 rests on run m9. The runs cover LANES 1
+and functional mode alone, and they read the undefined values of default arms
+as 0 on both sides. The mutation check does not take them into account,
+because it replaces only the mutants that its own analysis proves, so its
+figures below are the same with or without them.
 
 Three roots in one crossing
 ---------------------------
@@ -225,7 +350,27 @@ ran only at LANES 1 and the test-mode survivor was not tested.
 After the sweep hold fix the survivors are 9, 10 and 21 overall and, in
 control logic, the ``ref_ack`` reset, the ``u_free`` read capture, the
 ``emit`` clear, ``advance_count[0]``, ``rec_saturated`` and ``word_index[0]``,
-the same kinds as in the table above under new numbers. The two
+which the survivors table lists under the numbers of its own draw. The two
 ``!sweep_hold`` mutants of ``release_now`` are gone with the term itself.
 Control logic stands exactly at the bar of 14 of 20.
 
+Run ``build/mut7/m1`` was taken after the equivalence runs, with the bench
+that had gained the test-mode episode of the ``resets`` run in the meantime. That episode
+catches survivor 21, so 28 of 30 mutants are caught overall. Control logic
+stays at 14 of 20, exactly at the bar, because the mutation check does not
+count the equivalence runs. Its survivors are 9, 10, 94, 95, 100, 102, 106
+and 110, as before.
+
+=========================================== =============== ===============
+Figure                                      mut7/m0         mut7/m1
+=========================================== =============== ===============
+mutants caught, all                         27 of 30        28 of 30
+mutants caught, control                     14 of 20        14 of 20
+line coverage                               99.05%          99.17%
+branch coverage                             97.32%          97.53%
+twelve bench runs, wall clock               49.2 s          38.4 s
+mutation check, wall clock                  301 s           406 s
+=========================================== =============== ===============
+
+The mutation check of ``build/mut7/m1`` ran beside an equivalence run,
+which slowed it.
