@@ -120,3 +120,40 @@ hold WNS, all corners (ns)     -0.204       +0.041       +0.053
 IR drop, workload              --           0.41%        0.42%
 checks failed                  8            4            0
 ============================== ============ ============ ============
+
+S4: new clock tree, stale netlist
+---------------------------------
+
+Built from commit 93a840e with::
+
+   make signoff FLOW_BUILD=build/pre/flow SYNTH_DIR=build/pre/synth
+
+This was the first layout with the 0.25 ns clock-path slew limit in every
+mode, the tree built for 0.15 ns, a strong buffer on the forwarded out_clk,
+the frozen outline, the chain map with its pad columns and the hand-off
+constraints written one mode per session. Its netlist came from synthesis as
+it stood before a40e118. The sign-off step read the configuration of
+c64f2fd, in which the ``[[retimed]]`` entry of the labeler had been removed.
+It ended::
+
+   FAIL  rtl          4 of 6 items passed
+           fail registers: 1060 of 8138 registers' next states differ from the RTL:
+                u_core.u_labeler.cycle_count[0], ... and 1055 more
+           fail macros: 9 of 3416 macro inputs differ from the RTL:
+                u_core.u_lmap0.u_macro/B_ADDR[0], ... and 4 more
+   FAIL  record       15 of 17 items passed
+           fail power_mw: 61.932, recorded as 59.479 (within 1.19)
+           fail wire_length_um: 4.0679e+06, recorded as 3.9186e+06 (within 7.84e+04)
+   SIGNOFF FAIL wmsp (not signed off): 28 passed; failed: rtl, record
+
+The rtl failure is the one that ``runs/labeler-equivalence.rst`` explains.
+The netlist named the flops of the one-bit array ``lb_valid`` by element,
+while the check's RTL reader counts the flattened array from the other end,
+so each column's flag was paired with its mirror image. Synthesis now names
+array bits as the reader does (a40e118), which needs a new netlist. The
+record failure came from the new clock tree. Its buffers and the double-width
+trunk added 3.8% of wire and 4.1% of power over S3. The next run records the
+new figures. Every other check passed, among them slack (setup +0.599 ns,
+hold +0.061 ns), drc and lvs, and the project checks passed on the same
+layout, the clock slew check included (worst pin 0.215 ns at the slow corner,
+at the spi_sclk pad).
