@@ -22,6 +22,7 @@ B1   6056109  1     route     +0.673   0.000    +0.023   0        0     0.922 mm
 S1   41a632a  1     sign-off  -0.631   --       -0.204   0        0     0.92 mm2, 55%         signoff-runs.rst, 8 checks failed
 S2   184b4f3  1     sign-off  +0.718   0.000    +0.041   0        0     0.923 mm2, 55%         signoff-runs.rst, 4 checks failed
 S3   723d106  1     sign-off  +0.709   0.000    +0.053   0        0     0.925 mm2, 55%         signoff-runs.rst, SIGNOFF PASS
+S4   93a840e  1     sign-off  +0.599   0.000    +0.061   0        0     0.929 mm2, 55%         signoff-runs.rst, rtl and record failed
 ==== ======== ===== ========= ======== ======== ======== ======== ===== ===================== ==============================
 
 Commands of a placement run, from the project's root (build/ is a link to a
