@@ -74,7 +74,7 @@ reason = "The SPI write and read request toggles enter the core clock domain, an
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_clock_reset.link_req_q", "u_core.u_clock_reset.u_sync_link_clear.stage2_q", "u_core.u_out_tx.link_idle"]
+from = ["u_core.u_clock_reset.link_req_q", "u_core.u_clock_reset.u_sync_link_clear.q", "u_core.u_out_tx.link_idle"]
 reason = "Soft reset request to the link clock and its acknowledge back, and the output port's idle level for the BIST start condition"
 
 [[crossing]]
@@ -94,7 +94,7 @@ reason = "The row number of a convert strobe is held from the strobe until the n
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_spi_regs.write_addr_hold", "u_core.u_spi_regs.write_data_hold"]
+from = ["u_core.u_spi_regs.write_addr", "u_core.u_spi_regs.write_data"]
 reason = "A register write is held on the SPI clock from edge 32 and the core loads it when the synchronized write toggle changes"
 
 [[crossing]]
@@ -124,13 +124,13 @@ reason = "spi_sclk runs only while spi_cs_n is low, so the SPI flops take rst_n 
 [[crossing]]
 scheme = "static"
 from = ["u_core.u_mbist.*", "u_core.u_ofifo.b_rdata"]
-to = ["u_core.u_ofifo.*", "u_core.u_mbist.signature", "u_core.u_mbist.mismatch_q3"]
+to = ["u_core.u_ofifo.*", "u_core.u_mbist.signatures", "u_core.u_mbist.mismatch_q3"]
 modes = ["func"]
 reason = "Output FIFO port B is on link_clk outside BIST. The BIST controller's port B inputs are then held with BIST disabled, and it does not read port B data"
 
 [[crossing]]
 scheme = "static"
-from = ["u_core.u_out_tx.read_bin", "u_core.u_out_tx.read_gray", "u_core.u_out_tx.read_pipe", "u_core.u_out_tx.queue_count", "u_core.u_out_tx.gen_pointer_sync[*].u_sync_write_gray.stage2_q", "u_core.u_ofifo.b_rdata", "u_core.u_clock_reset.u_link_rst_sync.stage2_q", "u_core.u_clock_reset.u_sync_link_clear.stage2_q"]
+from = ["u_core.u_out_tx.read_bin", "u_core.u_out_tx.read_gray", "u_core.u_out_tx.read_pipe", "u_core.u_out_tx.queue_count", "u_core.u_out_tx.gen_pointer_sync[*].u_sync_write_gray.q", "u_core.u_ofifo.b_rdata", "u_core.u_clock_reset.u_link_rst_sync.stage2_q", "u_core.u_clock_reset.u_sync_link_clear.q"]
 to = ["u_core.u_ofifo.*", "u_core.u_out_tx.queue"]
 modes = ["mbist"]
 reason = "Output FIFO port B is on core_clk while BIST runs. BIST starts only with the port B reader idle and the link domain out of reset and clear, and both domains are reset after it"
