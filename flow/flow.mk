@@ -12,7 +12,7 @@ export FLOW_BUILD NETLIST SDC CELL_AREA_UM2
 
 FLOORPLAN_INPUTS = $(NETLIST) flow/load.tcl flow/scan.tcl flow/floorplan.tcl
 PDN_INPUTS = $(FLOW_BUILD)/1_floorplan.sha256 flow/load.tcl flow/pdn.tcl
-PLACE_INPUTS = $(FLOW_BUILD)/2_pdn.sha256 flow/load.tcl flow/scan.tcl flow/place.tcl \
+PLACE_INPUTS = $(FLOW_BUILD)/2_pdn.sha256 flow/load.tcl flow/scan.tcl flow/stages.tcl flow/place.tcl \
 	$(SDC) $(wildcard constraints/*.tcl)
 
 .PHONY: floorplan pdn place check-floorplan ir-estimate flow-stamps

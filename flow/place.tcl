@@ -4,6 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $::env(FLOW_BUILD)
 source $flow_dir/load.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/stages.tcl
 read_db $build_dir/2_pdn.odb
 read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl

@@ -310,6 +310,23 @@ proc stitch_scan_chains {chain_file} {
   puts [format "scan: regions split at y %.1f um, south at x %.1f um, north at x %.1f um" \
     [expr {$y_split / $dbu}] [expr {$south_split / $dbu}] [expr {$north_split / $dbu}]]
 
+  # Keep the capture flops of every SRAM in the group of their macro
+  # A read that one group launches and the next captures has a quarter of the
+  # scan period. In a layout where the split ran between u_ref1 and its
+  # capture flops, that read missed setup by 0.09 ns at the slow corner.
+  set capture_macro [dict create]
+  foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    foreach port {A B} {
+      foreach flop [capture_flops $macro $port] {
+        dict set capture_macro $flop $macro
+      }
+    }
+  }
+  puts "scan: [dict size $capture_macro] SRAM capture flops follow the region of their macro"
+
   # Move every sink of the core muxes (flops, gates and SRAMs) and of link
   # muxes 0 to 2, but for the port flops, to the mux of its region and kind
   set core_nets [group_clock_nets u_core_mux]
@@ -325,7 +342,11 @@ proc stitch_scan_chains {chain_file} {
         if {[is_flop $inst] && [is_port_flop $inst]} {
           continue
         }
-        lassign [inst_center $inst] x y
+        set place $inst
+        if {[dict exists $capture_macro [$inst getName]]} {
+          set place [dict get $capture_macro [$inst getName]]
+        }
+        lassign [inst_center $place] x y
         if {$y < $y_split} {
           set group [expr {$x < $south_split ? 0 : 3}]
         } else {
