@@ -37,7 +37,10 @@ estimate_parasitics -global_routing
 report_stage_timing global_route $build_dir/5_1_grt_before.rpt
 
 # Repair timing on the global routes
-repair_design
+# Slew and load are repaired to 85% of their limits, because the sign-off
+# extraction at the slow corner takes 1.12 times the nominal capacitance and
+# put one routed net 0.04 ns over its 2.507 ns limit.
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 detailed_placement
