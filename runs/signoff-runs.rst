@@ -157,3 +157,49 @@ new figures. Every other check passed, among them slack (setup +0.599 ns,
 hold +0.061 ns), drc and lvs, and the project checks passed on the same
 layout, the clock slew check included (worst pin 0.215 ns at the slow corner,
 at the spi_sclk pad).
+
+S5: first netlist with array bits named as the RTL check reads them
+---------------------------------------------------------------------
+
+Built from commit 1a70a89 in a clean clone, with ``build/`` linked to an
+empty folder::
+
+   make signoff SIGNOFF_FLAGS=--record
+
+The clone had no lock folder beside it, so the lock check printed N/A. Three
+checks failed, and the run was stopped during drc and lvs, since the fixes
+needed a new layout anyway::
+
+   FAIL  electrical   33 of 37 items passed
+           fail slew/func/slow_1p08V_125C: 4 pins over; worst rebuffer4495/A 2.547 ns (at most 2.507)
+   FAIL  slack        76 of 78 items passed
+           fail setup/shift/slow_1p08V_125C: -0.090555 ns (at least 0),
+                u_core.u_ref1.u_macro/A_DOUT[62] to u_core.u_ref1.rdata[62]$_DFFE_PN0P_/D;
+                24 of 26124 endpoints miss, by 0.99 ns in all
+           fail setup/capture/slow_1p08V_125C: -0.090555 ns (at least 0), the same path
+   FAIL  crossings    17 of 23 items passed
+           fail unlisted/func: 1237 crossings with no [[crossing]] entry:
+                u_core.u_clock_reset.u_sync_link_clear.q (link_clk) to ...
+
+Causes and fixes:
+
+* crossings. With array bits named as the RTL check reads them, synthesis
+  also named some registers after the output port that copies them
+  (``u_sync_link_clear.q`` for ``stage2_q``, ``u_spi_regs.write_addr`` for
+  ``write_addr_hold``, ``u_mbist.signatures`` for ``signature``), so four
+  entries of the crossing list matched nothing. The entries now use the new
+  names (25948b6). The crossings and rtl checks alone then passed on this
+  layout (23 of 23 and 7 of 7).
+* slack. The scan groups split the core by region, and the split ran between
+  ``u_ref1`` (group 2) and its capture flops (group 3). In shift and capture
+  the read then has only the 10 ns from scan_clk2 to scan_clk3 less the
+  difference of the two phase trees. The capture flops of every SRAM now take
+  the group of their macro (0471b9c, 736 flops). A trial layout of that
+  commit gave 1.925 ns in shift and capture.
+* electrical. A 300 um net driven by a ``sg13g2_nor2_1`` left 2.547 ns of slew
+  at the slow corner, where the sign-off extraction takes 1.12 times the
+  nominal capacitance. The repair at global route now leaves 15% margin on
+  slew and load (697bf42).
+
+All other checks that finished passed, with setup +0.626 ns in func and hold
++0.083 ns in the flow's own report.
