@@ -73,10 +73,15 @@ are fixed and covered. Bench runs are named by their plusargs.
 |     | about 11,800 cycles  |          |                                        |                        |
 +-----+----------------------+----------+----------------------------------------+------------------------+
 | R7  | With every SRAM      | minor    | An extra parent read is costed at two  | model and bench scenes |
-|     | output captured at   |          | cycles                                 | with parent walks,     |
-|     | the pins an extra    |          |                                        | slow-corner path       |
-|     | parent read costs    |          |                                        | report not yet run     |
-|     | two cycles, not one  |          |                                        |                        |
+|     | output captured at   |          | cycles                                 | with parent walks. On  |
+|     | the pins an extra    |          |                                        | the S6 layout every    |
+|     | parent read costs    |          |                                        | SRAM read meets the    |
+|     | two cycles, not one  |          |                                        | slow corner with at    |
+|     |                      |          |                                        | least 0.685 ns, and    |
+|     |                      |          |                                        | the parent read with   |
+|     |                      |          |                                        | 0.940 ns (*Worst paths |
+|     |                      |          |                                        | of the signed-off      |
+|     |                      |          |                                        | layout*)               |
 +-----+----------------------+----------+----------------------------------------+------------------------+
 | R8  | Reading two samples  | minor    | Every FIFO entry is LANES samples wide | ``+test=overflow``     |
 |     | a cycle moves the    |          | and both pointers move one entry at a  | (full), every scene    |
@@ -121,14 +126,17 @@ are fixed and covered. Bench runs are named by their plusargs.
 |     | not fit a 53% core   |          | and the miss is reported               | um channels            |
 |     | with 40 um channels  |          |                                        |                        |
 +-----+----------------------+----------+----------------------------------------+------------------------+
-| R13 | A 0.6 ns skew        | minor    | Each macro is clocked from the leaf    | clock tree check of    |
-|     | between an SRAM and  |          | branch of its capture flops, with 0.2  | the first routed       |
-|     | its capture flop     |          | ns skew between them                   | layout (worst SRAM to  |
-|     | uses most of the     |          |                                        | capture skew 0.079     |
-|     | margin left after    |          |                                        | ns). The slow-corner   |
-|     | the slow-corner read |          |                                        | report of every SRAM   |
-|     |                      |          |                                        | read path is not yet   |
-|     |                      |          |                                        | run                    |
+| R13 | A 0.6 ns skew        | minor    | Each macro is clocked from the leaf    | clock tree report of   |
+|     | between an SRAM and  |          | branch of its capture flops, with 0.2  | the S6 layout, with a  |
+|     | its capture flop     |          | ns skew between them                   | worst SRAM to capture  |
+|     | uses most of the     |          |                                        | skew of 0.103 ns       |
+|     | margin left after    |          |                                        | (``u_ref1``). Every    |
+|     | the slow-corner read |          |                                        | SRAM read of that      |
+|     |                      |          |                                        | layout meets the slow  |
+|     |                      |          |                                        | corner with at least   |
+|     |                      |          |                                        | 0.685 ns (*Worst paths |
+|     |                      |          |                                        | of the signed-off      |
+|     |                      |          |                                        | layout*)               |
 +-----+----------------------+----------+----------------------------------------+------------------------+
 | R14 | ``tx_convert`` is a  | minor    | Every sequencer output holds each      | assertion active in    |
 |     | pulse that changes   |          | value for at least three cycles and    | every bench run        |
