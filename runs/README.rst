@@ -24,6 +24,7 @@ S2   184b4f3  1     sign-off  +0.718   0.000    +0.041   0        0     0.923 mm
 S3   723d106  1     sign-off  +0.709   0.000    +0.053   0        0     0.925 mm2, 55%         signoff-runs.rst, SIGNOFF PASS
 S4   93a840e  1     sign-off  +0.599   0.000    +0.061   0        0     0.929 mm2, 55%         signoff-runs.rst, rtl and record failed
 S5   1a70a89  1     sign-off  -0.091   -0.99    +0.083   0        0     0.936 mm2, 55%         signoff-runs.rst, slack, electrical, crossings failed
+S6   697bf42  1     sign-off  +0.244   0.000    +0.063   0        0     0.923 mm2, 55%         signoff-runs.rst, SIGNOFF PASS
 ==== ======== ===== ========= ======== ======== ======== ======== ===== ===================== ==============================
 
 Commands of a placement run, from the project's root (build/ is a link to a

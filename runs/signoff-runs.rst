@@ -203,3 +203,45 @@ Causes and fixes:
 
 All other checks that finished passed, with setup +0.626 ns in func and hold
 +0.083 ns in the flow's own report.
+
+S6: signed off again on the frozen outline
+------------------------------------------
+
+Built from commit 697bf42 in a clean clone beside the lock folder, with
+``build/`` linked to an empty folder::
+
+   make signoff SIGNOFF_FLAGS=--record
+
+It ended::
+
+   PASS  slack        78 of 78 items passed
+   PASS  electrical   37 of 37 items passed
+   PASS  crossings    23 of 23 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          26 of 26 items passed
+   PASS  goals        2 of 2 items passed
+   SIGNOFF PASS wmsp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote ``runs/signoff.csv`` (e63a77a), and the check lines of the report
+are in ``runs/signoff-S6.txt``. The rtl check proved 8,102 of 8,136 register
+next states with no ``[[retimed]]`` entry, and the die area goal of the new
+limits held (8,803,623 um2, at most 8,803,700). The project checks passed on
+the same layout, the clock slew check included.
+
+============================== ============ ============ ============ ============
+figure                         S3           S4           S5           S6
+============================== ============ ============ ============ ============
+setup WNS, all modes (ns)      +0.709       +0.599       -0.091       +0.244
+hold WNS, all corners (ns)     +0.053       +0.061       --           +0.063
+synthesized cells              42,694       42,694       42,981       42,981
+power, dense workload (mW)     59.48        61.93        --           59.91
+IR drop, workload              0.42%        0.43%        --           0.37%
+worst clock tree pin, slow     0.931 ns     0.215 ns     --           0.215 ns
+checks failed                  0            2            3            0
+============================== ============ ============ ============ ============
+
+Setup at the slow corner is now limited by a logic path of the ADC FIFO's read
+side (``u_adc_rx.read_bin[3]`` to ``read_gray[3]``), for which sign-off finds
+0.244 ns and the flow's own extraction 0.505 ns. Runs/worst-paths.rst gives
+the worst paths of every mode.
