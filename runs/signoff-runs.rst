@@ -243,5 +243,5 @@ checks failed                  0            2            3            0
 
 Setup at the slow corner is now limited by a logic path of the ADC FIFO's read
 side (``u_adc_rx.read_bin[3]`` to ``read_gray[3]``), for which sign-off finds
-0.244 ns and the flow's own extraction 0.505 ns. Runs/worst-paths.rst gives
-the worst paths of every mode.
+0.244 ns and the flow's own extraction 0.505 ns. The worst paths of every mode
+are in runs/worst-paths.rst.
