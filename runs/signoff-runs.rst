@@ -224,7 +224,7 @@ It ended::
    SIGNOFF PASS wmsp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 It wrote ``runs/signoff.csv`` (e63a77a), and the check lines of the report
-are in ``runs/signoff-S6.txt``. The rtl check proved 8,102 of 8,136 register
+are in ``runs/signoff-S6.txt``. The rtl check proved 8,103 of 8,136 register
 next states with no ``[[retimed]]`` entry, and the die area goal of the new
 limits held (8,803,623 um2, at most 8,803,700). The project checks passed on
 the same layout, the clock slew check included.

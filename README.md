@@ -8,65 +8,72 @@ record for every closed bubble to a host. It is built in IHP SG13G2 as one flat
 level (`wmsp_chip`) with a 72-pad ring, 13 SRAM macros and a 118 MHz core clock,
 with full scan in four staggered shift groups and memory BIST.
 
-![Routed layout of run S3](runs/routed.png)
+![Routed layout of run S6](runs/routed.png)
 
-The last whole sign-off run (S3, commit 723d106, layout built from 2db838f)
-ended **SIGNOFF PASS**: 29 checks passed and none failed, in the four modes
-at the slow, typical and fast corners (report excerpt in
-[runs/signoff-S3.txt](runs/signoff-S3.txt)). The project's own checks passed
-on the same layout, except the clock slew check, which is skipped because no
-constraint file sets a clock-path transition limit. The table gives each
-target of the specification against the measured figure, with the commit and
-the run that gave it (runs are listed in [runs/README.rst](runs/README.rst),
+The last whole sign-off run (S6, commit 697bf42, built in a clean clone with
+an empty build folder) ended **SIGNOFF PASS**: 29 checks passed and none
+failed, in the four modes at the slow, typical and fast corners, with the
+locked limits that hold the die outline of RTL freeze (report excerpt in
+[runs/signoff-S6.txt](runs/signoff-S6.txt)). Every project check passed on
+the same layout, the clock slew check included. The table gives each target
+of the specification against the measured figure, with the commit and the
+run that gave it (runs are listed in [runs/README.rst](runs/README.rst),
 sign-off runs in [runs/signoff-runs.rst](runs/signoff-runs.rst)).
 
 | target | specification | measured | commit, run |
 | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 723d106, S3 |
-| setup, every mode, slow corner, 5% OCV | slack >= 0 at 8.474 ns | +0.709 ns (78 of 78 slack items pass) | 723d106, S3 |
-| hold, every mode, every corner | slack >= 0 | +0.053 ns | 723d106, S3 |
-| frame time, dense 10 kHz workload | <= 11,800 cycles | 4,473 cycles | 723d106, S3 (bench) |
-| cell instances | about 30,000 (ceiling 60,000) | 42,694 at LANES 1 | 723d106, S3 |
-| utilization at RTL freeze | 53% | 53.0% at the netlist's area, 55.0% routed | 723d106, S3 and check-utilization |
-| core_clk insertion from the pad, slow | <= 3.5 ns | 2.42 ns latest (2.30 ns earliest) | 723d106, S3, check-clock-tree |
-| core_clk skew, slow | <= 0.6 ns | 0.113 ns; SRAM to its capture flops at most 0.078 ns | 723d106, S3, check-clock-tree |
-| static IR drop, functional workload | <= 1.6% at its own power | 0.42% (5.08 mV at 59.5 mW) | 723d106, S3 |
-| static IR drop, random-fill shift | <= 2% at 1.25 times its power | 0.69% | 723d106, S3, check-ir-shift |
-| hold buffers | < 10% of cell area | 1.83% (1,229 cells) | 723d106, S3, check-hold-buffers |
-| shift group balance | no group over 30% | 25.0% in each group | 723d106, S3, check-shift-groups |
-| scan shift and BIST on the final netlist | every chain, BIST pass | 4 chains of 2035/2035/2034/2035 pass, BIST pass | 723d106, S3, check-scan, check-bist |
-| coverage | 90% lines and branches | 99.0% lines, 97.3% branches | 723d106, S3 |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 14 of 20 | 723d106, S3 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 697bf42, S6 |
+| setup, every mode, slow corner, 5% OCV | slack >= 0 at 8.474 ns | +0.244 ns func and mbist, +1.595 ns shift and capture | 697bf42, S6 |
+| hold, every mode, every corner | slack >= 0 | +0.063 ns (fast corner) | 697bf42, S6 |
+| die outline | at most 8,803,700 um2 | 2966.88 x 2967.30 um, 8,803,623 um2 | 697bf42, S6 (goals) |
+| frame time, dense 10 kHz workload | <= 11,800 cycles | 4,473 cycles | 697bf42, S6 (bench) |
+| cell instances | about 43,000 (plan, corrected); ceiling 60,000 | 42,981 (39,876 without buffers and ties) | 697bf42, S6 |
+| utilization | 53% at RTL freeze | 53.0% at freeze; 54.3% placed, 54.9% routed | 697bf42, S6, check-utilization |
+| core_clk insertion from the pad, slow | <= 3.5 ns | 2.731 ns | 697bf42, S6, check-clock-tree |
+| core_clk skew, slow | <= 0.6 ns | 0.149 ns; SRAM to its capture flops at most 0.103 ns | 697bf42, S6, check-clock-tree |
+| clock-path transition, every mode and corner | <= 0.25 ns (derived in the plan) | 0.215 ns worst (spi_sclk pad, slow) | 697bf42, S6, check-clock-slew |
+| static IR drop, functional workload | <= 1.6% at its own power | 0.37% (4.44 mV at 59.91 mW) | 697bf42, S6 |
+| static IR drop, random-fill shift | <= 2% at 1.25 times its power | 0.39% | 697bf42, S6, check-ir-shift |
+| hold buffers | < 10% of cell area | 1.83% (1,300 cells) | 697bf42, S6, check-hold-buffers |
+| shift group balance | no group over 30% | 24.5% to 25.3% | 697bf42, S6, check-shift-groups |
+| scan and BIST on the final netlist | every chain, BIST pass | 4 chains of 2029/2056/2061/1993 shift, BIST pass | 697bf42, S6, check-scan, check-bist |
+| test-mode capture on the final netlist | one capture edge per group | each group enable low once for 40 ns, one capture edge per group, 8,139 of 8,139 flops captured once | 697bf42, S6, check-scan-capture |
+| RTL check without moved registers | every register paired | 8,103 of 8,136 proved, 33 on random runs with no difference, no `[[retimed]]` | 697bf42, S6 |
+| coverage | 90% lines and branches | 99.2% lines, 97.5% branches | 697bf42, S6 |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 14 of 20 | 697bf42, S6 |
 
 The design is one flat level, so the sign-off command's flat timing is the
-chip's timing.
+chip's timing. The worst paths of every mode are in
+[runs/worst-paths.rst](runs/worst-paths.rst).
 
-## RTL freeze
+## RTL freeze and outline
 
-The RTL is frozen at commit 5535a9c. At freeze the synthesized netlist holds
-42,694 cells (39,873 without buffers and ties) and 711,668 um2 of standard
-cells at LANES 1, with the 13 SRAMs adding 1,689,552 um2. With the flops at
-their scan size (832,000 um2 of cells), 53% utilization gives a core of
-2180.64 x 2181.06 um and a die of 2966.88 x 2967.30 um with the pad ring,
-bond pads and seal ring. All 13 macros fit that core in the rows of the
-plan with their channels (the floorplan check passes). From this commit on,
-an RTL change needs a reason from a report, a review or a failing test,
-written in its commit.
+The RTL is frozen at commit 5535a9c. At freeze the synthesized netlist held
+42,694 cells and 830,268 um2 of standard cells with every flop at its scan
+size, with the 13 SRAMs adding 1,689,552 um2. At 53% utilization that gives
+a core of 2180.64 x 2181.06 um and a die of 2966.88 x 2967.30 um with the pad
+ring, bond pads and seal ring. `flow/floorplan.tcl` holds this outline as
+constants (derivation in the plan, Floorplan), and the floorplan check holds
+each later netlist near 53% in it. The netlist of run S6 is the same RTL
+synthesized with array bits named as the RTL check reads them, which added
+287 cells. An RTL change needs a reason from a report, a review or a failing
+test, written in its commit.
 
 ## Open items
 
-- The cell count, 42,694, is well above the plan's estimate of about 30,000,
-  because the ADC FIFO and the labeler's state are held in flops. It lies
-  under the ceiling of 60,000.
-- Seven control mutants and three others survive with the reasons in
-  [runs/mutants.rst](runs/mutants.rst); the control bar is met exactly.
-- The test-mode reset bypass has no bench run in test mode (mutant 21).
-- The clock slew check of the project is skipped, because no constraint file
-  sets a clock-path transition limit; sign-off's own clock slew figure at the
-  typical corner is 84 ps.
+- The functional setup margin is 0.244 ns at the slow corner (2.9% of the
+  period), on a logic path of the ADC FIFO's read side. Sign-off's slow
+  extraction finds 0.26 ns less than the flow's own on that path.
+- Two mutation survivors are not answered: the free-label SRAM's read data
+  captured in every cycle (an equivalence run reports a difference that the
+  real macro cannot show, and the whole-core run gave no answer) and the
+  record's saturation flag loaded in every cycle (a real difference that
+  shows only after 2^20 frames). The control bar is met exactly, 14 of 20
+  ([runs/mutants.rst](runs/mutants.rst)).
+- The test-mode bench with internal probes runs on the RTL only; the final
+  netlist is covered by the scan shift and scan capture checks.
 - The supply feed points of the IR analysis (`[power] sources`) follow the
-  core size and must be printed again by `flow/power_sources.py` when it
-  changes.
+  core ring and were printed for the frozen outline.
 
 ## Using the repository
 
@@ -80,15 +87,18 @@ default) and the open flow's IHP platform views from `$FLOW_HOME`
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks: scene check, bench with coverage and mutants, synthesis, placement, placement gates, floorplan check, equivalence of the placed netlist, early sign-off |
-| `make signoff` | rebuilds from the RTL to the GDS, runs the whole sign-off and the project checks |
+| `make ci` | the landing checks: scene check, bench with coverage and mutants (every run holds the held-output assertion), the test-mode bench and its selftest, synthesis, placement, placement gates, floorplan check, equivalence of the placed netlist, early sign-off |
+| `make signoff` | rebuilds from the RTL to the GDS, writes the hand-off views, runs the whole sign-off, the project checks and the IR maps (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `make bench` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make lint` | lint of the whole chip |
 | `make synth` | synthesis at LANES 1 into `build/synth` |
 | `make place` | floorplan, power grid, scan insertion and placement into `build/flow` |
 | `make gds` | clock tree, routing, finishing, seal ring, fill and GDS |
-| `make views` | hand-off views beside the GDS: LEF, Liberty at three corners, netlist, SPEF and the SDC of each mode; the chain map is `chains.csv` of the flow folder |
-| `make checks` | the project's own checks (scan shift, BIST and reset on the netlist, utilization, clock tree, hold buffers, shift groups, shift IR drop, clock slew, signal layers) |
+| `make views` | hand-off views in `build/flow/views`: GDS with seal ring and fill, LEF, Liberty at the slow, typical and fast corners (one session each), netlist, SPEF, the SDC of each mode and the chain map |
+| `make ir-maps` | voltage maps of both rails in the functional and shift modes, into `runs/` |
+| `make test-mode` | the test-mode bench on the RTL: scan phase order, reset bypass, scan enable staging |
+| `make worst-paths` | the worst setup and hold path of every mode on the final layout |
+| `make checks` | the project's own checks (scan shift, scan capture, BIST and reset on the netlist, utilization, clock tree, hold buffers, shift groups, shift IR drop, clock slew, signal layers) |
 
 The test command, which `.ci/run` calls, is `make ci`. `build/` can be a link
 to a folder outside the checkout; every stage is redone when the content of
@@ -99,13 +109,13 @@ its inputs changes.
 | folder | contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `rtl/wmsp.f` lists them in order |
-| `tb/` | the chip testbench, twelve runs |
+| `tb/` | the chip testbench, twelve runs, and the test-mode bench |
 | `model/` | the reference model and the scene generator of `tests/cases/` |
-| `tests/` | scenes and expectations (`cases/`), unit checks (`unit/`) |
+| `tests/` | scenes and expectations (`cases/`), unit checks (`unit/`), mutant equivalence runs (`equiv/`) |
 | `constraints/` | one SDC for each mode: func, mbist, shift, capture |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS and hand-off views |
 | `checks/` | the project's own checks beside sign-off |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
-| `doc/` | the plan, the interface, the labeling specification, the review table and integration notes |
+| `doc/` | the plan, the interface, the labeling specification, the review table and the integration notes for board and test |
 | `runs/` | the table of runs and a record of each run that decided something |
