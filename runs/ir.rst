@@ -1,8 +1,8 @@
 IR drop of both modes
 =====================
 
-The figures and pictures below come from the layout of sign-off run S3,
-which was built from commit 2db838f. They will be taken again on a newer
+The figures and pictures below come from the layout of sign-off run S6,
+which was built from commit 697bf42. They will be taken again on a newer
 layout. Both modes are solved statically at the typical corner and 1.2 V,
 with each rail fed at the five points of the core ring that face its supply
 pads (``[power] sources`` in ``signoff/wmsp.toml``). Each feed point is a
@@ -31,33 +31,52 @@ Results
 Mode            Total power Core power VDD drop   VSS drop   Worse rail Limit
                                                              at 1.25 x
 =============== =========== ========== ========== ========== ========== ==========
-functional      59.48 mW    53.42 mW   5.08 mV    3.86 mV    6.35 mV    1.6% at
-                                       (0.42%)    (0.32%)    (0.53%)    its power
-random-fill     64.64 mW    51.33 mW   3.89 mV    3.96 mV    4.95 mV    2% at 1.25
-shift                                  (0.32%)    (0.33%)    (0.41%)    times its
+functional      59.91 mW    53.86 mW   4.44 mV    3.37 mV    5.55 mV    1.6% at
+                                       (0.37%)    (0.28%)    (0.46%)    its power
+random-fill     65.54 mW    52.24 mW   3.75 mV    3.03 mV    4.69 mV    2% at 1.25
+shift                                  (0.31%)    (0.25%)    (0.39%)    times its
                                                                         power
 =============== =========== ========== ========== ========== ========== ==========
 
-The functional workload is the worse mode and sets the grid. It draws more
-core power than random-fill shift, whose total is higher only because of the
-pads (13.3 mW against 6.1 mW). Its VDD drop of 5.08 mV is 0.53% at 1.25 times
-its power, a quarter of the 2% limit. On VSS the shift drop is slightly above
-the functional one (3.96 against 3.86 mV). The worst node of each rail lies
-near the middle of the die, at (1878, 1403) um on VDD and (1759, 1376) um on
-VSS, about 1,200 um from the nearest feed point.
+The functional workload is the worse mode on both rails and sets the grid. It
+draws more core power than random-fill shift, whose total is higher only
+because of the pads (13.3 mW against 6.1 mW). Its VDD drop of 4.44 mV is
+0.46% at 1.25 times its power, under a quarter of the 2% limit. On VSS the
+functional drop is now also above the shift drop (3.37 against 3.03 mV),
+where S3 had the shift drop slightly higher. The worst node of each rail lies
+near the middle of the die, at (1866, 1455) um on VDD and (1794, 1437) um on
+VSS, about 1,250 um from the nearest feed point.
 
-The sign-off report of S3 gave these lines and items::
+The sign-off report of S6 gave these lines and items::
 
-   PASS  ir           2 of 2 items passed, 622 s
-   drop/VDD  0.42342 % (at most 1.6), 5.08 mV at clkbuf_2_1_0__00759_ (1878, 1402.89)
-   drop/VSS  0.32167 % (at most 1.6), 3.86 mV at _69738_ (1758.77, 1376.25)
-   total     59.48 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   PASS  ir           2 of 2 items passed, 763 s
+   drop/VDD  0.36992 % (at most 1.6), 4.44 mV at rebuffer9376 (1866.21, 1455.47)
+   drop/VSS  0.28075 % (at most 1.6), 3.37 mV at _46373_ (1794.24, 1436.69)
+   total     59.91 mW on the run test=workload, mode func, corner typ_1p20V_25C
 
 and the shift check on the same layout::
 
-   ir-shift: VDD fed at 5 points, worst drop 3.89 mV (0.32%), 0.40% at 1.25 times the power
-   ir-shift: VSS fed at 5 points, worst drop 3.96 mV (0.33%), 0.41% at 1.25 times the power
-   ir-shift: PASS, 0.41% at 1.25 times the shift power (limit 2%)
+   ir-shift: VDD fed at 5 points, worst drop 3.75 mV (0.31%), 0.39% at 1.25 times the power
+   ir-shift: VSS fed at 5 points, worst drop 3.03 mV (0.25%), 0.32% at 1.25 times the power
+   ir-shift: PASS, 0.39% at 1.25 times the shift power (limit 2%)
+
+Against the S3 layout the functional drop fell by 0.64 mV on VDD and
+0.49 mV on VSS, although the core power rose by 0.44 mW. The worst VDD node
+moved from a clock buffer to a rebuffer about 50 um further north. The shift
+drop fell by 0.14 mV on VDD and by 0.93 mV on VSS. The VSS change already
+showed in the shift check of the S4 layout (3.07 mV).
+
+=========================== ============ ============
+Figure                      S3 layout    S6 layout
+=========================== ============ ============
+functional core power       53.42 mW     53.86 mW
+functional VDD drop         5.08 mV      4.44 mV
+functional VSS drop         3.86 mV      3.37 mV
+shift core power            51.33 mW     52.24 mW
+shift VDD drop              3.89 mV      3.75 mV
+shift VSS drop              3.96 mV      3.03 mV
+worst, at 1.25 times power  0.53%        0.46%
+=========================== ============ ============
 
 Voltage maps
 ------------
@@ -67,9 +86,19 @@ current, for each rail and mode (``flow/ir_maps.tcl``). It takes the
 functional power of every instance from the sign-off run's power table of
 the same layout, and the shift power from ``flow/shift_power.tcl`` with the
 activity of the shift check. Each picture has its own colour scale from 0 to
-its worst drop. The maps reproduce the figures above to the hundredth of a
-millivolt. Run it from the project's root, here on the S3 layout without
-rebuilding it::
+its worst drop. ``make signoff`` draws them after the checks and copies them
+into ``runs/``, which is how the pictures below were made for S6. The maps
+reproduce the figures above to the hundredth of a millivolt::
+
+   ir-maps: func power 53.86 mW in the core
+   ir-maps: func VDD worst drop 4.44 mV (0.370% of 1.2 V)
+   ir-maps: func VSS worst drop 3.37 mV (0.281% of 1.2 V)
+   ir-maps: shift power 52.24 mW in the core
+   ir-maps: shift VDD worst drop 3.75 mV (0.313% of 1.2 V)
+   ir-maps: shift VSS worst drop 3.03 mV (0.252% of 1.2 V)
+
+To draw them for a layout that you do not want to rebuild, point the maps at
+that layout and the flow at another folder::
 
    make ir-maps FLOW_BUILD=build/ir HANDOFF_LAYOUT=build/flow IR_MAPS_DIR=build/ir/ir_maps
 
@@ -88,10 +117,11 @@ rebuilding it::
 Changes to the shift check
 --------------------------
 
-The shift check used to feed each rail at its supply pads, 30 um inside the
-inner edge of each pad cell, while sign-off feeds the core ring at the
-points listed above. The two modes were therefore not compared on the same
-feeds. The check now reads the feed points from the sign-off configuration.
+These changes were made and measured on the S3 layout. The shift check used
+to feed each rail at its supply pads, 30 um inside the inner edge of each
+pad cell, while sign-off feeds the core ring at the points listed above. The
+two modes were therefore not compared on the same feeds. The check now reads
+the feed points from the sign-off configuration.
 
 The first maps, drawn in the same session as the timing views, showed
 11.51 mV on VDD for the functional workload where sign-off reported
@@ -114,7 +144,7 @@ at 1.25 times the power, as checked          0.40%        0.41%
 ============================================ ============ ============
 
 The check's selftest, with TopMetal1 and TopMetal2 at twenty times their
-resistance, still fails as it should::
+resistance, failed as it should on the S3 layout::
 
    ir-shift: VDD fed at 5 points, worst drop 33.72 mV (2.81%), 3.51% at 1.25 times the power
    ir-shift: VSS fed at 5 points, worst drop 25.59 mV (2.13%), 2.67% at 1.25 times the power
@@ -128,5 +158,5 @@ shift edges, the bond wires and the package were not analysed, and no
 electromigration limit was applied. The shift activity is a random-fill
 model, not a set of real test patterns. The functional maps depend on the
 sign-off run's power table, so ``make ir-maps`` fails on a layout that has
-no sign-off run of its own. The description of the shift check in
-``checks/README.rst`` still speaks of feeding at the pads.
+no sign-off run of its own. ``make signoff`` runs the checks but not their
+selftests, so the thin-grid selftest was not run on the S6 layout.
