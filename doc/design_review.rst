@@ -126,7 +126,7 @@ are fixed and covered. Bench runs are named by their plusargs.
 |     | not fit a 53% core   |          | and the miss is reported               | um channels            |
 |     | with 40 um channels  |          |                                        |                        |
 +-----+----------------------+----------+----------------------------------------+------------------------+
-| R13 | A 0.6 ns skew        | minor    | Each macro is clocked from the leaf    | clock tree report of   |
+| R13 | A 0.6 ns skew        | minor    | Each macro is clocked from the leaf    | clock tree check of    |
 |     | between an SRAM and  |          | branch of its capture flops, with 0.2  | the S6 layout, with a  |
 |     | its capture flop     |          | ns skew between them                   | worst SRAM to capture  |
 |     | uses most of the     |          |                                        | skew of 0.103 ns       |
