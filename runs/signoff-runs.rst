@@ -245,3 +245,39 @@ Setup at the slow corner is now limited by a logic path of the ADC FIFO's read
 side (``u_adc_rx.read_bin[3]`` to ``read_gray[3]``), for which sign-off finds
 0.244 ns and the flow's own extraction 0.505 ns. The worst paths of every mode
 are in runs/worst-paths.rst.
+
+R1: release 1.0
+---------------
+
+Built from commit e63a77a, which adds S6's recorded figures to the tree of
+S6, in a clean clone beside the lock folder with ``build/`` linked to an
+empty folder::
+
+   make signoff SIGNOFF_FLAGS=--release
+
+The synthesized netlist, the placed DEF and the final DEF had the same checksums as those of
+S6, and every sign-off figure came out as in S6. It ended::
+
+   PASS  lock         2 of 2 items passed
+   PASS  slack        78 of 78 items passed
+   PASS  drc          3 of 3 items passed
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          26 of 26 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS wmsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The check lines are in ``runs/signoff-R1.txt``. The project checks passed
+on the same layout: scan shift, scan capture, BIST, the reset check on the RTL
+and the netlist, utilization, clock tree, hold buffers, shift groups, shift
+IR, clock slew and signal layers.
+
+============================== ============ ============
+figure                         S6           R1
+============================== ============ ============
+setup WNS, all modes (ns)      +0.244       +0.244
+hold WNS, all corners (ns)     +0.063       +0.063
+power, dense workload (mW)     59.91        59.91
+IR drop, workload              0.37%        0.37%
+synthesized cells              42,981       42,981
+checks failed                  0            0
+============================== ============ ============

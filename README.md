@@ -8,39 +8,64 @@ record for every closed bubble to a host. It is built in IHP SG13G2 as one flat
 level (`wmsp_chip`) with a 72-pad ring, 13 SRAM macros and a 118 MHz core clock,
 with full scan in four staggered shift groups and memory BIST.
 
-![Routed layout of run S6](runs/routed.png)
+![Routed layout of release 1.0](runs/routed.png)
 
-The last whole sign-off run (S6, commit 697bf42, built in a clean clone with
-an empty build folder) ended **SIGNOFF PASS**: 29 checks passed and none
+## Release 1.0
+
+Release 1.0 is commit e63a77a (tag `v1.0`). Its release run R1
+(`make signoff SIGNOFF_FLAGS=--release` in a clean clone, with `build/`
+linked to an empty folder) ended **SIGNOFF PASS**: 30 checks passed and none
 failed, in the four modes at the slow, typical and fast corners, with the
-locked limits that hold the die outline of RTL freeze (report excerpt in
-[runs/signoff-S6.txt](runs/signoff-S6.txt)). Every project check passed on
-the same layout, the clock slew check included. The table gives each target
-of the specification against the measured figure, with the commit and the
-run that gave it (runs are listed in [runs/README.rst](runs/README.rst),
-sign-off runs in [runs/signoff-runs.rst](runs/signoff-runs.rst)).
+locked limits that hold the die outline of RTL freeze and with every figure
+within its tolerance of [runs/signoff.csv](runs/signoff.csv) (report excerpt
+in [runs/signoff-R1.txt](runs/signoff-R1.txt)). Every project check passed on
+the same layout, the clock slew check included. R1 rebuilt the layout of the
+recorded run S6 (commit 697bf42) with the same netlist and placement and the
+same figures.
+
+Closed in this release: the RTL check pairs every register without a
+`[[retimed]]` entry, the clock paths are held to 0.25 ns in every mode, the
+sequencer and status outputs are asserted to hold for three cycles in every
+bench run, test mode has a bench run and a capture check on the final
+netlist, the outline is frozen, and the hand-off views, IR maps, chain map
+and integration notes are built or written as listed below. What is still
+open is listed under Open items.
+
+You build the hand-off set with `make signoff` (or, for a finished layout,
+`make views` and `make ir-maps`). `build/flow/views` then holds the GDS with
+seal ring and fill, the LEF, the Liberty models at the slow, typical and fast
+corners, the final netlist, the SPEF, the SDC of each mode and the chain map.
+[doc/integration.rst](doc/integration.rst) is the guide for board and test
+integration, and [runs/ir.rst](runs/ir.rst) holds the IR figures and voltage
+maps of both modes.
+
+The table gives each target of the specification against the release run,
+with the commit and the run that gave it (runs are listed in
+[runs/README.rst](runs/README.rst), sign-off runs in
+[runs/signoff-runs.rst](runs/signoff-runs.rst)). The project checks' figures
+come from the same layout.
 
 | target | specification | measured | commit, run |
 | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 697bf42, S6 |
-| setup, every mode, slow corner, 5% OCV | slack >= 0 at 8.474 ns | +0.244 ns func and mbist, +1.595 ns shift and capture | 697bf42, S6 |
-| hold, every mode, every corner | slack >= 0 | +0.063 ns (fast corner) | 697bf42, S6 |
-| die outline | at most 8,803,700 um2 | 2966.88 x 2967.30 um, 8,803,623 um2 | 697bf42, S6 (goals) |
-| frame time, dense 10 kHz workload | <= 11,800 cycles | 4,473 cycles | 697bf42, S6 (bench) |
-| cell instances | about 43,000 (plan, corrected); ceiling 60,000 | 42,981 (39,876 without buffers and ties) | 697bf42, S6 |
-| utilization | 53% at RTL freeze | 53.0% at freeze; 54.3% placed, 54.9% routed | 697bf42, S6, check-utilization |
-| core_clk insertion from the pad, slow | <= 3.5 ns | 2.731 ns | 697bf42, S6, check-clock-tree |
-| core_clk skew, slow | <= 0.6 ns | 0.149 ns; SRAM to its capture flops at most 0.103 ns | 697bf42, S6, check-clock-tree |
-| clock-path transition, every mode and corner | <= 0.25 ns (derived in the plan) | 0.215 ns worst (spi_sclk pad, slow) | 697bf42, S6, check-clock-slew |
-| static IR drop, functional workload | <= 1.6% at its own power | 0.37% (4.44 mV at 59.91 mW) | 697bf42, S6 |
-| static IR drop, random-fill shift | <= 2% at 1.25 times its power | 0.39% | 697bf42, S6, check-ir-shift |
-| hold buffers | < 10% of cell area | 1.83% (1,300 cells) | 697bf42, S6, check-hold-buffers |
-| shift group balance | no group over 30% | 24.5% to 25.3% | 697bf42, S6, check-shift-groups |
-| scan and BIST on the final netlist | every chain, BIST pass | 4 chains of 2029/2056/2061/1993 shift, BIST pass | 697bf42, S6, check-scan, check-bist |
-| test-mode capture on the final netlist | one capture edge per group | each group enable low once for 40 ns, one capture edge per group, 8,139 of 8,139 flops captured once | 697bf42, S6, check-scan-capture |
-| RTL check without moved registers | every register paired | 8,103 of 8,136 proved, 33 on random runs with no difference, no `[[retimed]]` | 697bf42, S6 |
-| coverage | 90% lines and branches | 99.2% lines, 97.5% branches | 697bf42, S6 |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 14 of 20 | 697bf42, S6 |
+| sign-off at release | SIGNOFF PASS with --release | SIGNOFF PASS, 30 checks, record within tolerance | e63a77a, R1 |
+| setup, every mode, slow corner, 5% OCV | slack >= 0 at 8.474 ns | +0.244 ns func and mbist, +1.595 ns shift and capture | e63a77a, R1 |
+| hold, every mode, every corner | slack >= 0 | +0.063 ns (fast corner) | e63a77a, R1 |
+| die outline | at most 8,803,700 um2 | 2966.88 x 2967.30 um, 8,803,623 um2 | e63a77a, R1 (goals) |
+| frame time, dense 10 kHz workload | <= 11,800 cycles | 4,473 cycles | e63a77a, R1 (bench) |
+| cell instances | about 43,000 (plan, corrected); ceiling 60,000 | 42,981 (39,876 without buffers and ties) | e63a77a, R1 |
+| utilization | 53% at RTL freeze | 53.0% at freeze; 54.3% placed, 54.9% routed | e63a77a, R1, check-utilization |
+| core_clk insertion from the pad, slow | <= 3.5 ns | 2.731 ns | e63a77a, R1, check-clock-tree |
+| core_clk skew, slow | <= 0.6 ns | 0.149 ns; SRAM to its capture flops at most 0.103 ns | e63a77a, R1, check-clock-tree |
+| clock-path transition, every mode and corner | <= 0.25 ns (derived in the plan) | 0.215 ns worst (spi_sclk pad, slow) | e63a77a, R1, check-clock-slew |
+| static IR drop, functional workload | <= 1.6% at its own power | 0.37% (4.44 mV at 59.91 mW) | e63a77a, R1 |
+| static IR drop, random-fill shift | <= 2% at 1.25 times its power | 0.39% | e63a77a, R1, check-ir-shift |
+| hold buffers | < 10% of cell area | 1.83% (1,300 cells) | e63a77a, R1, check-hold-buffers |
+| shift group balance | no group over 30% | 24.5% to 25.3% | e63a77a, R1, check-shift-groups |
+| scan and BIST on the final netlist | every chain, BIST pass | 4 chains of 2029/2056/2061/1993 shift, BIST pass | e63a77a, R1, check-scan, check-bist |
+| test-mode capture on the final netlist | one capture edge per group | each group enable low once for 40 ns, one capture edge per group, 8,139 of 8,139 flops captured once | e63a77a, R1, check-scan-capture |
+| RTL check without moved registers | every register paired | 8,103 of 8,136 proved, 33 on random runs with no difference, no `[[retimed]]` | e63a77a, R1 |
+| coverage | 90% lines and branches | 99.2% lines, 97.5% branches | e63a77a, R1 |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 14 of 20 | e63a77a, R1 |
 
 The design is one flat level, so the sign-off command's flat timing is the
 chip's timing. The worst paths of every mode are in
