@@ -9,7 +9,7 @@ set layout $::env(IR_DEF)
 set parasitics $::env(IR_SPEF)
 set constraints $::env(IR_SDC)
 set out $::env(IR_OUT)
-set sources [expr {[info exists ::env(IR_SOURCES)] ? $::env(IR_SOURCES) : "signoff/wmsp.toml"}]
+set sources [expr {[info exists ::env(IR_SOURCES)] ? $::env(IR_SOURCES) : "signoff/chip.toml"}]
 require_file ir-shift $layout
 require_file ir-shift $parasitics
 require_file ir-shift $constraints

@@ -140,9 +140,9 @@ VIEW_ARC = awk '/pin\("out_data\[0\]"\)/ {pin = 1} pin && /cell_rise/ {getline; 
 IR_MAPS_DIR ?= $(HANDOFF_LAYOUT)/ir_maps
 IR_FUNC_POWER ?= build/signoff/wmsp/power/instances.tsv
 IR_MAP_SETTINGS = QT_QPA_PLATFORM=offscreen IR_OUT=$(IR_MAPS_DIR) IR_DEF=$(HANDOFF_LAYOUT)/final.def \
-	IR_SOURCES=signoff/wmsp.toml
+	IR_SOURCES=signoff/chip.toml
 
-ir-maps: $(IR_MAPS_DIR)/shift_power.tsv flow/ir_maps.tcl signoff/wmsp.toml
+ir-maps: $(IR_MAPS_DIR)/shift_power.tsv flow/ir_maps.tcl signoff/chip.toml
 	@test -f $(IR_FUNC_POWER) || \
 	    { echo "ir-maps: FAIL, no functional power table $(IR_FUNC_POWER), which make signoff-run writes"; exit 1; }
 	@for mode in func shift; do \

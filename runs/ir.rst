@@ -5,7 +5,7 @@ The figures and pictures below come from the layout of sign-off run S6,
 which was built from commit 697bf42. They will be taken again on a newer
 layout. Both modes are solved statically at the typical corner and 1.2 V,
 with each rail fed at the five points of the core ring that face its supply
-pads (``[power] sources`` in ``signoff/wmsp.toml``). Each feed point is a
+pads (``[power] sources`` in ``signoff/chip.toml``). Each feed point is a
 20 um square on the ring layer given there.
 
 ==== ========== ==================== ==== ========== ====================
