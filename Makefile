@@ -15,6 +15,7 @@ include tools/equiv.mk
 include checks/checks.mk
 include flow/reports.mk
 include tb/tb.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/wmsp.toml
 

@@ -1,0 +1,52 @@
+# Rewarewa-WMSP sign-off configuration of revision 1.1: the revision
+# register, made as a functional ECO on the routed database of release 1.0.
+# It reads the patched copy of the RTL and bench, the synthesis of that copy,
+# and the layout that the ECO script writes.
+
+include = ["signoff/wmsp_rev11.limits.toml", "signoff/chip.toml"]
+design = "$eco/src/design.json"
+patience = 4
+
+# Build folders, which a run may move with -D flow=... -D eco=...
+[vars]
+flow = "build/flow"
+eco = "build/eco"
+
+[files]
+synth = "$eco/synth/wmsp_chip.v"
+def = "$eco/flow/final.def"
+gds = "$eco/flow/final.gds"
+
+# The ECO starts from the finished release 1.0 layout that make rebuilt.
+# Fill cells are the only start cells that may go: the new gates take the
+# place of the fill cells in the free sites next to the logic they join, and
+# the rows are filled again around them.
+[frozen]
+start = "$flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["FILLER_*"]
+reason = "the new gates replace fill cells in the free sites where they are placed, and the rows are filled again around them"
+
+# Targets of the ECO, set from its plan before the run (doc/plan.rst,
+# Revision 1.1 ECO)
+[[goal]]
+# every start cell stays where release 1.0 placed it
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+# only fill cells are removed, and [frozen] except lists them
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+# the plan adds 5 gates (address decode, read strobe and two bit joins);
+# at most twice that
+figure = "cells_added"
+max = 10
+
+[[goal]]
+# the 5 new output nets, the 2 broken D nets of the joined bits and the 9
+# nets that gain a load (7 address bits, 2 strobe terms); 16 in all
+figure = "nets_rerouted"
+max = 16
