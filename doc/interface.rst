@@ -297,6 +297,9 @@ the registers.
 +--------------+----------------+--------+--------+----------------------------------------------------+
 | 0x0E         | FRAME_COUNT    | RO     | 0x0000 | frames labeled since reset, wraps at 65,536        |
 +--------------+----------------+--------+--------+----------------------------------------------------+
+| 0x0F         | REVISION       | RO     | 0x0101 | [15:8] major and [7:0] minor revision, from        |
+|              |                |        |        | revision 1.1 on                                    |
++--------------+----------------+--------+--------+----------------------------------------------------+
 | 0x10         | BIST_CTRL      | RW     | 0x0000 | [0] inject a fault, [4:1] macro to inject (0 to    |
 |              |                |        |        | 12), [13:5] address to inject                      |
 +--------------+----------------+--------+--------+----------------------------------------------------+
@@ -312,6 +315,19 @@ Macros are numbered in this order for ``BIST_CTRL``, ``BIST_FAIL`` and the
 signatures: 0 to 3 ``u_ref0`` to ``u_ref3``, 4 to 6 ``u_lmap0`` to
 ``u_lmap2``, 7 ``u_parent``, 8 ``u_free``, 9 to 11 ``u_feat0`` to
 ``u_feat2``, 12 ``u_ofifo``.
+
+``REVISION`` is a constant that was added in revision 1.1. Release 1.0 has no
+register at 0x0F, so it returns 0x0000 there, as at any unlisted address. You
+can therefore read address 0x0F to tell the two revisions apart:
+
+========== ==================
+Revision   Read at 0x0F
+========== ==================
+1.0        0x0000
+1.1        0x0101
+========== ==================
+
+Apart from this register, both revisions behave as this page describes.
 
 Side effects
 ------------
