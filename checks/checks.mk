@@ -8,6 +8,7 @@ FLOW_BUILD ?= build/flow
 CHECK_BUILD ?= build/checks
 CHECK_CASES := tests/cases/checks
 CHECK_CHAINS ?= $(FLOW_BUILD)/chains.csv
+XPROP_FILE_LIST ?= rtl/wmsp.f
 export FLOW_BUILD CHECK_BUILD
 
 .PHONY: checks checks-selftest
@@ -44,7 +45,7 @@ check-bist:
 	@checks/bist.sh
 
 check-xprop:
-	@XPROP_DESIGN=rtl checks/xprop.sh
+	@XPROP_DESIGN=rtl XPROP_FILE_LIST=$(XPROP_FILE_LIST) checks/xprop.sh
 
 check-xprop-netlist:
 	@XPROP_DESIGN=netlist checks/xprop.sh

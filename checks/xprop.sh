@@ -11,8 +11,8 @@ mkdir -p "$out"
 
 # Simulate the RTL, or the laid-out netlist
 if [ "$design" = rtl ]; then
-    echo "xprop: RTL of rtl/wmsp.f"
-    write_sources "$out" $(sed -e 's@//.*@@' rtl/wmsp.f) checks/xprop_tb.sv ${XPROP_FAULT:-}
+    echo "xprop: RTL of ${XPROP_FILE_LIST:-rtl/wmsp.f}"
+    write_sources "$out" $(sed -e 's@//.*@@' ${XPROP_FILE_LIST:-rtl/wmsp.f}) checks/xprop_tb.sv ${XPROP_FAULT:-}
 else
     netlist=$(pick_netlist "${XPROP_NETLIST:-}")
     echo "xprop: netlist $netlist"

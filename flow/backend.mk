@@ -92,19 +92,24 @@ GDS_CELLS = $(IHP_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(IHP_REF)/sg13g2_i
 	$(IHP_PLATFORM)/gds/bondpad_70x70.gds \
 	$(foreach master,$(SRAM_MASTERS),$(IHP_REF)/sg13g2_sram/gds/$(master).gds)
 
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/7_gds.sha256 $(FLOW_BUILD)/final.def
-	@echo "flow: seal ring, log in $(FLOW_BUILD)/7_gds.log"
-	@read width height < <(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000; exit}' $(FLOW_BUILD)/final.def); \
+# Seal ring, then the merge and fill of the layout in folder $(1)
+define gds_recipe
+	@echo "flow: seal ring, log in $(1)/7_gds.log"
+	@read width height < <(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000; exit}' $(1)/final.def); \
 	    KLAYOUT_PATH=$(IHP_KLAYOUT) PDK=ihp-sg13g2 klayout -n sg13g2 -zz \
 	    -r $(IHP_KLAYOUT)/tech/scripts/sealring.py -rd width=$$height -rd height=$$width \
-	    -rd output=$(FLOW_BUILD)/sealring.gds > $(FLOW_BUILD)/7_gds.log 2>&1 || \
-	    { tail -n 20 $(FLOW_BUILD)/7_gds.log; exit 1; }
-	@echo "flow: GDS merge and fill, log in $(FLOW_BUILD)/7_gds.log"
-	@python3 flow/gds.py --def $(FLOW_BUILD)/final.def --out $@ \
+	    -rd output=$(1)/sealring.gds > $(1)/7_gds.log 2>&1 || \
+	    { tail -n 20 $(1)/7_gds.log; exit 1; }
+	@echo "flow: GDS merge and fill, log in $(1)/7_gds.log"
+	@python3 flow/gds.py --def $(1)/final.def --out $(1)/final.gds \
 	    --map $(IHP_PLATFORM)/sg13g2.map --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
-	    --seal $(FLOW_BUILD)/sealring.gds --fill --density $(FLOW_BUILD)/density.txt \
-	    >> $(FLOW_BUILD)/7_gds.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/7_gds.log; exit 1; }
-	@cat $(FLOW_BUILD)/density.txt
+	    --seal $(1)/sealring.gds --fill --density $(1)/density.txt \
+	    >> $(1)/7_gds.log 2>&1 || { tail -n 20 $(1)/7_gds.log; exit 1; }
+	@cat $(1)/density.txt
+endef
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/7_gds.sha256 $(FLOW_BUILD)/final.def
+	$(call gds_recipe,$(FLOW_BUILD))
 
 # Hand-off views beside the GDS: LEF, Liberty of each corner from a session
 # of its own, netlist, SPEF, chain map and the constraints of every mode
@@ -139,6 +144,7 @@ VIEW_ARC = awk '/pin\("out_data\[0\]"\)/ {pin = 1} pin && /cell_rise/ {getline; 
 # each instance is the sign-off run's own table for that layout.
 IR_MAPS_DIR ?= $(HANDOFF_LAYOUT)/ir_maps
 IR_FUNC_POWER ?= build/signoff/wmsp/power/instances.tsv
+IR_MAPS_RUNS ?= runs/ir_
 IR_MAP_SETTINGS = QT_QPA_PLATFORM=offscreen IR_OUT=$(IR_MAPS_DIR) IR_DEF=$(HANDOFF_LAYOUT)/final.def \
 	IR_SOURCES=signoff/chip.toml
 
@@ -154,7 +160,7 @@ ir-maps: $(IR_MAPS_DIR)/shift_power.tsv flow/ir_maps.tcl signoff/chip.toml
 	    grep -E '^ir-maps: .*(power|worst)' $(IR_MAPS_DIR)/$$mode.log; \
 	done
 	@for map in func_VDD func_VSS shift_VDD shift_VSS; do \
-	    cp $(IR_MAPS_DIR)/$$map.png runs/ir_$$map.png; echo "flow: picture runs/ir_$$map.png"; \
+	    cp $(IR_MAPS_DIR)/$$map.png $(IR_MAPS_RUNS)$$map.png; echo "flow: picture $(IR_MAPS_RUNS)$$map.png"; \
 	done
 
 $(IR_MAPS_DIR)/shift_power.tsv: $(HANDOFF_LAYOUT)/final.def flow/shift_power.tcl $(SHIFT_SDC)

@@ -40,13 +40,13 @@ figure = "cells_removed"
 max = 0
 
 [[goal]]
-# the plan adds 5 gates (address decode, read strobe and two bit joins);
-# at most twice that
+# the plan adds 6 gates (address decode in two, its hold delay, the read
+# strobe and two bit joins); at most twice that
 figure = "cells_added"
-max = 10
+max = 12
 
 [[goal]]
-# the 5 new output nets, the 2 broken D nets of the joined bits and the 9
-# nets that gain a load (7 address bits, 2 strobe terms); 16 in all
+# the 6 new output nets, the 2 D nets of the joined bits and the 9 nets
+# that gain a load (7 address bits, 2 strobe terms); 17 in all
 figure = "nets_rerouted"
-max = 16
+max = 17
