@@ -24,10 +24,16 @@ SIGNOFF_CONFIG := signoff/wmsp.toml
 help:
 	@echo "make lint | synth | equiv | floorplan | pdn | place | check-floorplan"
 	@echo "make bench | early | ci | signoff"
+	@echo "make eco-src | eco-synth | eco | eco-signoff | eco-bench"
 
 # Run the sign-off command's lock, design, bench, coverage and mutant checks
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# Run the lock, design and bench checks of revision 1.1 on the patched copy
+.PHONY: eco-bench
+eco-bench: eco-src
+	signoff run signoff/wmsp_rev11.toml --only lock,design,bench --out build/signoff/rev11-bench
 
 # Hold the placed design's constraints and taps to the limits
 early: $(FLOW_BUILD)/3_place.odb
@@ -39,7 +45,8 @@ model-check:
 	python3 model/gen_cases.py --check
 
 # Landing checks
-ci: model-check bench test-mode test-mode-selftest place gates gates-selftest check-floorplan equiv-placed early
+ci: model-check bench eco-bench eco-bench-selftest test-mode test-mode-selftest place gates gates-selftest \
+	check-floorplan equiv-placed early
 
 # Fail on a constraint that matches nothing, an unconstrained endpoint,
 # an illegal macro or a supply pin off the grid
@@ -66,9 +73,13 @@ gates-selftest: $(FLOW_BUILD)/3_place.odb
 	fi
 
 # Rebuild every result from the RTL to the GDS, run the whole sign-off, then
-# the project's own checks and the IR maps on the same layout
+# the project's own checks and the IR maps on the same layout. Then make the
+# revision 1.1 ECO on that layout, with its sign-off, checks and maps. The
+# ECO's timing round reads release 1.0's sign-off parasitics, so it follows
+# that run, and runs even where release 1.0 has failed a check.
 signoff: gds views
-	$(MAKE) -k signoff-run checks ir-maps
+	@status=0; $(MAKE) -k signoff-run checks ir-maps || status=1; \
+	    $(MAKE) eco-signoff || status=1; exit $$status
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -D synth=$(SYNTH_DIR) --out build/signoff/wmsp $(SIGNOFF_FLAGS)

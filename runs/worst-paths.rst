@@ -7,13 +7,18 @@ run's ``final.def`` and ``final_core.spef``. The report will be made again on
 the next layout, so you should compare its figures with the ones below rather
 than copy them.
 
-You make the report from the project's root. On the layout of a build folder
-of your own, ``make worst-paths`` is enough. For S6 the layout stays in the
-sign-off run's own build folder and the reports go to a folder of their own:
+You make the report from the project's root, after ``make signoff`` has built
+the layout in ``build/flow``. The stages rebuild the layout of S6 exactly
+(release run R1 of commit e63a77a gave the same netlist, placed DEF and final
+DEF), so that is enough:
 
 .. code-block:: sh
 
-   make worst-paths FLOW_BUILD=/var/cache/wmsp-s6/flow REPORT_BUILD=build/reports-s6
+   make worst-paths
+
+A layout in another build folder is named by its folder relative to the
+project, with the reports in a folder of their own, for example
+``make worst-paths FLOW_BUILD=build/trial/s6/flow REPORT_BUILD=build/reports-s6``.
 
 The target comes from ``flow/reports.mk`` and runs ``flow/worst_paths.tcl``
 once for every corner on 4 threads. The slow corner (1.08 V, 125 C) gives

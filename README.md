@@ -12,7 +12,7 @@ with full scan in four staggered shift groups and memory BIST.
 
 ## Release 1.0
 
-Release 1.0 is commit e63a77a (tag `v1.0`). Its release run R1
+Release 1.0 is commit e63a77a. Its release run R1
 (`make signoff SIGNOFF_FLAGS=--release` in a clean clone, with `build/`
 linked to an empty folder) ended **SIGNOFF PASS**: 30 checks passed and none
 failed, in the four modes at the slow, typical and fast corners, with the
