@@ -132,9 +132,16 @@ eco-checks: $(ECO_FLOW)/chains.csv
 	$(MAKE) -k checks eco-chain-map FLOW_BUILD=$(ECO_FLOW) CHECK_BUILD=$(ECO_BUILD)/checks \
 	    CHECK_PLACED_DEF=$(FLOW_BUILD)/3_place.def XPROP_FILE_LIST=$(ECO_SRC)/wmsp.f
 
+# Flow beside sign-off slack of the ten worst functional setup endpoints
+.PHONY: eco-paths
+eco-paths:
+	@python3 flow/eco_paths.py $(ECO_FLOW)/timing/func_slow.tsv \
+	    build/signoff/wmsp_rev11/timing/func/slow_1p08V_125C/sta.tsv | tee $(ECO_FLOW)/timing/paths.txt
+
 # The ECO from the rebuilt release 1.0 layout to its sign-off, checks and maps
 eco-signoff: eco-views eco-synth
-	$(MAKE) -k eco-signoff-run eco-checks eco-ir-maps
+	@status=0; $(MAKE) -k eco-signoff-run || status=1; \
+	    $(MAKE) -k eco-paths eco-checks eco-ir-maps || status=1; exit $$status
 
 # See the revision check of the bench fail on release 1.0's RTL: the bench
 # patch alone, in a copy of its own

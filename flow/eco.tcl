@@ -59,20 +59,20 @@ lappend new_cells [add_gate eco_rev_addr_low sg13g2_nand4_1 \
     Y eco_rev_addr_low_n]
 lappend new_cells [add_gate eco_rev_addr_match sg13g2_nor4_1 \
     [list A eco_rev_addr_low_n B [lindex $address 4] C [lindex $address 5] D [lindex $address 6]] \
-    Y eco_rev_addr_match]
+    Y eco_rev_addr_equal]
 
 # Delay the decoded address for hold
 # The address flops and read_data_hold sit on different scan clock trees in
 # shift and capture, and through three gates alone the new path kept 0.037 ns
 # of hold at the fast corner, under the 0.063 ns of release 1.0.
 lappend new_cells [add_gate eco_rev_addr_delay sg13g2_dlygate4sd1_1 \
-    [list A eco_rev_addr_match] X eco_rev_addr_hit]
+    [list A eco_rev_addr_equal] X eco_rev_addr_hit]
 lappend new_cells [add_gate eco_rev_strobe sg13g2_xor2_1 \
-    [list A $request B $seen] X eco_rev_strobe]
+    [list A $request B $seen] X eco_rev_read_strobe]
 foreach {bit flop data} $joins {
   set joined eco_rev_data_$bit
   lappend new_cells [add_gate eco_rev_bit_$bit sg13g2_a21o_1 \
-      [list A1 eco_rev_addr_hit A2 eco_rev_strobe B1 $data] X $joined]
+      [list A1 eco_rev_addr_hit A2 eco_rev_read_strobe B1 $data] X $joined]
   move_load $flop D $joined
 }
 puts "eco: added [llength $new_cells] cells"

@@ -32,13 +32,17 @@ proc pin_net {inst pin} {
 proc add_gate {name master inputs output_pin output_net} {
   set block [ord::get_db_block]
   set lib_cell [[ord::get_db] findMaster $master]
-  if {$lib_cell eq "NULL" || [$block findInst $name] ne "NULL"} {
+  # A netlist cannot give a cell and a net the same name
+  if {$lib_cell eq "NULL" || [$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
     error "eco: cannot add $name as $master"
   }
   set inst [odb::dbInst_create $block $lib_cell $name]
   foreach {pin net} [concat $inputs [list $output_pin $output_net]] {
     if {![string match _*_p_odb__dbNet $net]} {
       set named [$block findNet $net]
+      if {$named eq "NULL" && [$block findInst $net] ne "NULL"} {
+        error "eco: the new net $net has the name of a cell"
+      }
       set net [expr {$named eq "NULL" ? [odb::dbNet_create $block $net] : $named}]
     }
     [$inst findITerm $pin] connect $net
