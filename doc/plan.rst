@@ -889,3 +889,64 @@ unpacked array as the check's reader does, counted over the whole array with
 element 0 at the high end (``lb_valid[63]`` is the flag of column 0). No
 register is listed as moved by synthesis. The few wide sums and products
 whose proof stays undecided rest on the check's random runs.
+
+Revision 1.1 ECO
+================
+
+Revision 1.1 adds the read-only ``REVISION`` register at SPI address 0x0F
+(0x0101, major and minor revision). It is made as a functional ECO on the
+routed database of release 1.0, so the RTL of release 1.0 stays frozen and
+keeps signing off. The RTL and bench changes are patches in ``eco/`` that
+make applies to a copy under ``build/eco/src``. That copy is synthesized
+for the equivalence check and is the RTL that sign-off of revision 1.1
+reads.
+
+Change
+------
+
+At address 0x0F the read mux of release 1.0 gives 0. The ECO sets bits 0 and
+8 of ``read_data_hold`` when the read strobe loads it with that address, and
+leaves every other address as it was. Six gates are added:
+
+====================== ======================== ============================================================
+Instance               Cell                     Function
+====================== ======================== ============================================================
+``eco_rev_addr_low``   ``sg13g2_nand4_1``       ``cmd_addr[3:0]`` all ones
+``eco_rev_addr_match`` ``sg13g2_nor4_1``        and ``cmd_addr[6:4]`` all zeros
+``eco_rev_addr_delay`` ``sg13g2_dlygate4sd1_1`` hold delay of the decoded address
+``eco_rev_strobe``     ``sg13g2_xor2_1``        read strobe, synchronized request against ``read_seen``
+``eco_rev_bit_0``      ``sg13g2_a21o_1``        bit 0 of ``read_data_hold``, old input or address and strobe
+``eco_rev_bit_8``      ``sg13g2_a21o_1``        bit 8, the same
+====================== ======================== ============================================================
+
+The address flops are clocked by the SPI tree and ``read_data_hold`` by the
+core tree, which in shift and capture belong to different scan phases.
+Through the three decode and join gates alone, the new path kept 0.037 ns of
+hold at the fast corner, under the 0.063 ns of release 1.0, so the decoded
+address passes the shortest delay cell. In functional mode the path is a
+crossing bounded at 8 ns and loses about 0.3 ns of its 1.2 ns of slack.
+
+Targets
+-------
+
+The ECO's own targets stand as goals of its sign-off configuration
+(``signoff/wmsp_rev11.toml``). No start cell moves and none is removed but
+fill. At most twice the planned 6 cells may be added. The change touches 17
+nets: the 6 new gate outputs, the 2 former inputs of the joined bits, and
+the 9 nets that gain a load (7 address bits, the synchronized request and
+``read_seen``). Setup and hold at sign-off must be no worse than release
+1.0's +0.244 ns and +0.063 ns.
+
+Timing round
+------------
+
+The release stages time with the platform's stock RC and extract with the
+platform's rules, while sign-off extracts with the kit's rules and scales
+capacitance by 1.12 at the slow corner and 0.88 at the fast one. Sign-off
+also reads the open flow platform's cell Liberty, an older revision than the
+kit's. On release 1.0 the worst functional path read +0.505 ns in the flow
+against +0.244 ns in sign-off. The ECO's timing round therefore reads
+sign-off's own parasitics of the release 1.0 layout, the nets that the ECO
+changed extracted with the kit's rules and scaled as sign-off scales them,
+and sign-off's Liberty, one mode and corner per session. With these the
+round gave the same +0.244 ns as sign-off on the start layout.
