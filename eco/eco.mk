@@ -128,9 +128,14 @@ eco-ir-maps:
 eco-signoff-run: $(ECO_SYNTH_DIR)/wmsp_chip.v $(ECO_SRC)/design.json
 	signoff run signoff/wmsp_rev11.toml -D flow=$(FLOW_BUILD) -D eco=$(ECO_BUILD) --out build/signoff/wmsp_rev11 $(SIGNOFF_FLAGS)
 
+# The checks' own sub-make takes the ECO layout as its flow folder. It must
+# build nothing: with the flow folder moved, any layout rule there would run
+# the release stages in the ECO folder.
 eco-checks: $(ECO_FLOW)/chains.csv
-	$(MAKE) -k checks eco-chain-map FLOW_BUILD=$(ECO_FLOW) CHECK_BUILD=$(ECO_BUILD)/checks \
-	    CHECK_PLACED_DEF=$(FLOW_BUILD)/3_place.def XPROP_FILE_LIST=$(ECO_SRC)/wmsp.f
+	@status=0; $(MAKE) eco-chain-map || status=1; \
+	    $(MAKE) -k checks FLOW_BUILD=$(ECO_FLOW) CHECK_BUILD=$(ECO_BUILD)/checks \
+	    CHECK_PLACED_DEF=$(FLOW_BUILD)/3_place.def XPROP_FILE_LIST=$(ECO_SRC)/wmsp.f || status=1; \
+	    exit $$status
 
 # Flow beside sign-off slack of the ten worst functional setup endpoints
 .PHONY: eco-paths

@@ -18,14 +18,12 @@ def = "$eco/flow/final.def"
 gds = "$eco/flow/final.gds"
 
 # The ECO starts from the finished release 1.0 layout that make rebuilt.
-# Fill cells are the only start cells that may go: the new gates take the
-# place of the fill cells in the free sites next to the logic they join, and
-# the rows are filled again around them.
+# The new gates take free sites where fill stood and the rows are filled
+# again, and the check counts no fill cell as a change, so nothing is
+# excepted.
 [frozen]
 start = "$flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "the new gates replace fill cells in the free sites where they are placed, and the rows are filled again around them"
 
 # Targets of the ECO, set from its plan before the run (doc/plan.rst,
 # Revision 1.1 ECO)
@@ -35,7 +33,7 @@ figure = "cells_moved"
 max = 0
 
 [[goal]]
-# only fill cells are removed, and [frozen] except lists them
+# no start cell is removed; fill is not counted
 figure = "cells_removed"
 max = 0
 
