@@ -108,11 +108,12 @@ $(ECO_FLOW)/chains.csv: $(ECO_FLOW)/final.def flow/chain_map.tcl flow/scan.tcl
 	    { tail -n 20 $(ECO_FLOW)/chains.log; exit 1; }
 	@grep '^scan: map' $(ECO_FLOW)/chains.log
 
-eco-chain-map: $(ECO_FLOW)/chains.csv $(FLOW_BUILD)/chains_final.csv
-	@if cmp -s $(ECO_FLOW)/chains.csv $(FLOW_BUILD)/chains_final.csv; then \
+ECO_CHAINS ?= $(ECO_FLOW)/chains.csv
+eco-chain-map: $(ECO_CHAINS) $(FLOW_BUILD)/chains_final.csv
+	@if cmp -s $(ECO_CHAINS) $(FLOW_BUILD)/chains_final.csv; then \
 	    echo "eco-chain-map: PASS, the ECO layout's chain map equals release 1.0's"; \
 	else \
-	    diff $(ECO_FLOW)/chains.csv $(FLOW_BUILD)/chains_final.csv | head -n 5; \
+	    diff $(ECO_CHAINS) $(FLOW_BUILD)/chains_final.csv | head -n 5; \
 	    echo "eco-chain-map: FAIL, the ECO layout's chain map differs from release 1.0's"; exit 1; \
 	fi
 
@@ -146,7 +147,7 @@ eco-paths:
 # The ECO from the rebuilt release 1.0 layout to its sign-off, checks and maps
 eco-signoff: eco-views eco-synth
 	@status=0; $(MAKE) -k eco-signoff-run || status=1; \
-	    $(MAKE) -k eco-paths eco-checks eco-ir-maps || status=1; exit $$status
+	    $(MAKE) -k eco-paths eco-checks eco-checks-selftest eco-ir-maps || status=1; exit $$status
 
 # See the revision check of the bench fail on release 1.0's RTL: the bench
 # patch alone, in a copy of its own
@@ -166,3 +167,29 @@ eco-bench-selftest:
 	fi
 
 include tools/eco_synth.mk
+
+# See the timing round fail on a setup margin it cannot meet, and the chain
+# map comparison fail on a map with two flops swapped
+.PHONY: eco-checks-selftest
+eco-checks-selftest: $(ECO_FLOW)/eco_route.odb $(ECO_FLOW)/chains.csv
+	@mkdir -p $(ECO_BUILD)/selftest
+	@if ECO_FLOW=$(ECO_FLOW) ECO_MODE=func ECO_CORNER=slow ECO_START_PARASITICS=$(ECO_START_PARASITICS) \
+	    ECO_SDC=tests/cases/checks/eco_timing_tight.sdc ECO_TIMING_DIR=$(ECO_BUILD)/selftest \
+	    $(PNR) flow/eco_timing.tcl \
+	    > $(ECO_BUILD)/selftest/timing.log 2>&1; then \
+	    echo "eco-timing-selftest: FAIL, the round passed 0.6 ns of uncertainty"; exit 1; \
+	elif grep '^eco-timing: FAIL' $(ECO_BUILD)/selftest/timing.log; then \
+	    echo "eco-timing-selftest: PASS, the bad input failed"; \
+	else \
+	    tail -n 10 $(ECO_BUILD)/selftest/timing.log; echo "eco-timing-selftest: FAIL for another reason"; exit 1; \
+	fi
+	@awk 'NR == 3 {held = $$0; next} NR == 4 {print; print held; next} {print}' $(ECO_FLOW)/chains.csv \
+	    > $(ECO_BUILD)/selftest/chains_swapped.csv
+	@if $(MAKE) --no-print-directory eco-chain-map ECO_CHAINS=$(ECO_BUILD)/selftest/chains_swapped.csv \
+	    > $(ECO_BUILD)/selftest/chain_map.log 2>&1; then \
+	    echo "eco-chain-map-selftest: FAIL, a swapped map passed"; exit 1; \
+	elif grep '^eco-chain-map: FAIL' $(ECO_BUILD)/selftest/chain_map.log; then \
+	    echo "eco-chain-map-selftest: PASS, the bad input failed"; \
+	else \
+	    tail -n 10 $(ECO_BUILD)/selftest/chain_map.log; echo "eco-chain-map-selftest: FAIL for another reason"; exit 1; \
+	fi

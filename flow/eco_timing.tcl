@@ -31,18 +31,21 @@ set ::clock_tree_built 1
 # Time one mode at one corner with sign-off's parasitics, as sign-off does
 # Each pair has a session of its own, so that no clock latency of another
 # corner reaches the mode's generated clocks.
-read_sdc constraints/wmsp_$mode.sdc
+set sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : "constraints/wmsp_$mode.sdc"}]
+read_sdc $sdc
 read_spef $::env(ECO_START_PARASITICS)/$corner_name.spef
 read_spef $build_dir/eco_changed_$corner.spef
 
 # Report the worst paths
-set report $build_dir/timing/${mode}_$corner.rpt
+set out_dir [expr {[info exists ::env(ECO_TIMING_DIR)] ? $::env(ECO_TIMING_DIR) : "$build_dir/timing"}]
+file mkdir $out_dir
+set report $out_dir/${mode}_$corner.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 # List the ten worst setup and hold endpoints
-set table [open $build_dir/timing/${mode}_$corner.tsv w]
+set table [open $out_dir/${mode}_$corner.tsv w]
 puts $table "check\tendpoint\tstartpoint\tslack_ns"
 foreach {check delay} {setup max hold min} {
   foreach path [find_timing_paths -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
