@@ -78,10 +78,48 @@ foreach {bit flop data} $joins {
 puts "eco: added [llength $new_cells] cells"
 
 # Place the gates next to the logic they join
-# Every start cell is locked, so the legalizer moves only the new gates into
-# the free sites that the removed fill leaves.
+# Each gate takes the nearest free sites that no kept Metal1 or Metal2 wire
+# crosses, so that the router reaches its pins without moving another net.
+# Placed by the legalizer alone, two gates landed under other nets' wires
+# and the router moved a clock net and a data net out of their way.
+set changed [changed_nets $new_cells]
+set changed_names [lmap net $changed {string map {\\ {}} [$net getName]}]
+set xs {}
+set ys {}
+foreach net $changed {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isPlaced]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+}
+set radius 40000
+set xs [lsort -integer $xs]
+set ys [lsort -integer $ys]
+set window [list [expr {[lindex $xs 0] - 2 * $radius}] [expr {[lindex $ys 0] - 2 * $radius}] \
+    [expr {[lindex $xs end] + 2 * $radius}] [expr {[lindex $ys end] + 2 * $radius}]]
+set wires {}
+foreach line [split [exec python3 $flow_dir/eco_wires.py $base_dir/final.def {*}$window] "\n"] {
+  if {[llength $line] == 5 && [lindex $line 4] ni $changed_names} {
+    lappend wires [lrange $line 0 3]
+  }
+}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    set box [$inst getBBox]
+    if {[$box xMax] > [lindex $window 0] && [$box xMin] < [lindex $window 2] &&
+        [$box yMax] > [lindex $window 1] && [$box yMin] < [lindex $window 3]} {
+      lappend cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+puts "eco: [llength $wires] kept wire boxes and [llength $cells] cells near the change"
 foreach cell $new_cells {
-  place_near_pins $cell
+  lassign [pin_centre $cell] x y
+  lappend cells [place_clear $cell $x $y $radius $cells $wires]
 }
 foreach inst [$block getInsts] {
   if {[dict exists $start_status [$inst getName]]} {
@@ -104,7 +142,6 @@ foreach cell $new_cells {
 }
 
 # Reroute only the changed nets
-set changed [changed_nets $new_cells]
 foreach net $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

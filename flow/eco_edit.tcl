@@ -57,10 +57,24 @@ proc move_load {inst pin net_name} {
   $iterm connect [find_net $net_name]
 }
 
-# Put a new cell at the mean place of the cells it joins
-proc place_near_pins {name} {
+# Signal nets on the pins of the new cells
+proc changed_nets {names} {
   set block [ord::get_db_block]
-  set inst [$block findInst $name]
+  set nets {}
+  foreach name $names {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Mean place of the placed cells that a new cell joins
+proc pin_centre {name} {
+  set inst [[ord::get_db_block] findInst $name]
   set xs {}
   set ys {}
   foreach iterm [$inst getITerms] {
@@ -80,23 +94,69 @@ proc place_near_pins {name} {
   if {[llength $xs] == 0} {
     error "eco: nothing placed joins $name"
   }
-  set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-  set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+               [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
 }
 
-# Signal nets on the pins of the new cells
-proc changed_nets {names} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach name $names {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
-        lappend nets $net
-      }
+# Merge intervals given as a flat list of start and end
+proc merge_intervals {intervals} {
+  set merged {}
+  foreach {start end} [lsort -integer -stride 2 -index 0 $intervals] {
+    if {[llength $merged] && $start <= [lindex $merged end]} {
+      lset merged end [expr {max([lindex $merged end], $end)}]
+    } else {
+      lappend merged $start $end
     }
   }
-  return $nets
+  return $merged
+}
+
+# Place a new cell on the free sites nearest to a point that no placed cell
+# and no kept Metal1 or Metal2 wire covers, in a row's orientation. Boxes
+# are lists of x1 y1 x2 y2.
+proc place_clear {name x y radius cells wires} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_y [$box yMin]
+    if {abs($row_y - $y) > $radius} {
+      continue
+    }
+    set blocked {}
+    foreach item [concat $cells $wires] {
+      lassign $item x1 y1 x2 y2
+      if {$y2 > $row_y && $y1 < [$box yMax] && $x2 > $x - $radius - $width && $x1 < $x + $radius + $width} {
+        lappend blocked $x1 $x2
+      }
+    }
+    set pitch [[$row getSite] getWidth]
+    set origin [$box xMin]
+    set free_start $origin
+    foreach {start end} [concat [merge_intervals $blocked] [list [$box xMax] [$box xMax]]] {
+      # First site at or right of the gap's start, and the last that fits
+      set first [expr {$origin + (($free_start - $origin + $pitch - 1) / $pitch) * $pitch}]
+      set last [expr {$origin + (($start - $width - $origin) / $pitch) * $pitch}]
+      if {$last >= $first} {
+        set want [expr {$origin + (($x - $origin) / $pitch) * $pitch}]
+        set site [expr {min(max($want, $first), $last)}]
+        set distance [expr {abs($site - $x) + abs($row_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $site $row_y [$row getOrient]]
+        }
+      }
+      set free_start [expr {max($free_start, $end)}]
+    }
+  }
+  if {$best eq "" || [lindex $best 0] > 2 * $radius} {
+    error "eco: no clear site for $name within [expr {$radius / 1000.0}] um"
+  }
+  lassign $best distance site row_y orient
+  $inst setOrient $orient
+  $inst setLocation $site $row_y
+  $inst setPlacementStatus PLACED
+  return [list $site $row_y [expr {$site + $width}] [expr {$row_y + [$master getHeight]}]]
 }
