@@ -9,6 +9,10 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPY_INPUTS = design.json rtl/wmsp.f $(wildcard rtl/*.sv) $(wildcard tb/*.sv) \
 	$(ECO_PATCHES) eco/design_copy.py
 
+# Synthesis of the copy, included here so that its folder is set before
+# the rules below name it
+include tools/eco_synth.mk
+
 .PHONY: eco-src eco-inputs
 
 eco-src: $(ECO_SRC)/design.json
@@ -166,7 +170,6 @@ eco-bench-selftest:
 	    echo "eco-bench-selftest: FAIL, the bench failed for another reason"; exit 1; \
 	fi
 
-include tools/eco_synth.mk
 
 # See the timing round fail on a setup margin it cannot meet, and the chain
 # map comparison fail on a map with two flops swapped
