@@ -26,6 +26,9 @@ S4   93a840e  1     sign-off  +0.599   0.000    +0.061   0        0     0.929 mm
 S5   1a70a89  1     sign-off  -0.091   -0.99    +0.083   0        0     0.936 mm2, 55%         signoff-runs.rst, slack, electrical, crossings failed
 S6   697bf42  1     sign-off  +0.244   0.000    +0.063   0        0     0.923 mm2, 55%         signoff-runs.rst, SIGNOFF PASS
 R1   e63a77a  1     release   +0.244   0.000    +0.063   0        0     0.923 mm2, 55%         signoff-runs.rst, SIGNOFF PASS, release 1.0
+E1   72a5cde  1     ECO       +0.244   0.000    +0.063   0        0     0.923 mm2, 55%         eco-rev11.rst, frozen and goals failed
+E2   48e659a  1     ECO       +0.244   0.000    +0.063   0        0     0.923 mm2, 55%         eco-rev11.rst, partial sign-off, all passed
+R2   244bfa2  1     release   +0.244   0.000    +0.063   0        0     0.923 mm2, 55%         eco-rev11.rst, release 1.0 PASS, ECO not signed
 ==== ======== ===== ========= ======== ======== ======== ======== ===== ===================== ==============================
 
 Commands of a placement run, from the project's root (build/ is a link to a

@@ -1,0 +1,129 @@
+Revision 1.1 ECO runs
+=====================
+
+Each run made the revision register ECO on the routed layout of release 1.0
+(``make eco``, then the ECO's GDS and views) and signed it off with
+``signoff/wmsp_rev11.toml``. The start layout was release 1.0's, rebuilt by
+make from the frozen scripts with the same checksums as run R1. The ECO's
+goals were set from its plan before the first run (design plan, *Revision
+1.1 ECO*): no start cell moved or removed, at most 12 cells added (twice the
+6 planned), at most 17 nets rerouted.
+
+Before and after
+----------------
+
+The table gives release 1.0 (run R1) against the ECO layout of each run.
+Cells added, resized, moved and removed and the nets rerouted are the
+sign-off command's frozen figures against the start layout.
+
+======================== ============ =========== =========== =========== ===========
+figure                   release 1.0  E0          E1          E2          R2
+======================== ============ =========== =========== =========== ===========
+commit                   e63a77a      6be82b7     72a5cde     48e659a     244bfa2
+cells added              --           (no answer) 6           6           not run
+cells resized            --           (no answer) 0           0           not run
+cells moved              --           (no answer) 0           0           not run
+cells removed            --           (no answer) 0           0           not run
+nets rerouted            --           (no answer) 19          17          not run
+setup WNS, all modes     +0.244 ns    +0.244 ns   +0.244 ns   +0.244 ns   +0.244 (a)
+hold WNS, all corners    +0.063 ns    +0.063 ns   +0.063 ns   +0.063 ns   +0.063 (a)
+IR drop, workload        0.37%        (no answer) 0.37%       not run     not run
+DRC (deck)               0            not run     0           not run     not run
+verdict                  PASS         stopped     FAIL        partial     not run
+======================== ============ =========== =========== =========== ===========
+
+The figures marked (a) are in ns, from the ECO's own timing round, with
+sign-off's parasitics and Liberty, not sign-off's.
+
+E0: cell and net of the same name
+---------------------------------
+
+The first ECO named the outputs of two gates after the gates themselves
+(``eco_rev_addr_match``, ``eco_rev_strobe``). The database takes that, but a
+Verilog netlist cannot hold a cell and a net of one name, and every check
+that reads the final netlist stopped::
+
+   ERROR rtl  error run: yosys exited with 1: final.v:172077: ERROR: Cannot add cell
+              `\eco_rev_addr_match' because a signal with the same name was already created
+   FAIL  parasitics  2 of 54796 loaded nets have no or partial parasitics: eco_rev_addr_match, eco_rev_strobe
+
+The run was stopped. The new nets now have names of their own, and the edit
+procedures refuse a name that a cell or net already has (72a5cde).
+
+E1: the router moved two neighbours
+-----------------------------------
+
+Sign-off of revision 1.1 with ``--record`` on the layout of commit 72a5cde,
+which holds the fix of E0, 30 minutes. Every check passed but two::
+
+   FAIL  frozen  listed: 1 frozen.except names that match no change: FILLER_*
+   FAIL  goals   nets_rerouted: 19 (at most 17)
+
+The frozen check counts no fill cell as a change, so the exception for the
+fill that the gates replace matched nothing and was dropped. The two extra
+nets were ``clknet_leaf_8__00763_`` (a leaf net of the SPI clock tree) and
+``u_core.u_spi_regs.write_data[8]``. The legalizer had put ``eco_rev_strobe``
+under the clock net's Metal2 wire and ``eco_rev_addr_low`` under the data
+net's. The router's first pass left two Metal2 shorts at their pins, and its
+repair moved the two neighbours. The ECO now places each gate on the nearest
+free sites that no kept Metal1 or Metal2 wire crosses (``flow/eco_wires.py``
+reads them from the start DEF), and the router meets no short (48e659a).
+
+E1 recorded the main figures of revision 1.1 in ``runs/signoff.csv``. Its
+other figures were those of release 1.0: setup +0.244 ns, hold +0.063 ns,
+59.91 mW, IR drop 0.37%, DRC and LVS clean, coverage 99.25% and 97.64%,
+mutants 28 of 30 and 14 of 20. The project checks passed on its layout.
+
+E2: gates on clear sites
+------------------------
+
+The ECO of commit 48e659a reroutes exactly the 17 nets of the change, with
+no violation after the router's first pass::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: placed eco_rev_addr_low (sg13g2_nand4_1) at 1720.32 1058.40 um
+   eco: placed eco_rev_strobe (sg13g2_xor2_1) at 1865.76 1077.30 um
+
+Only the checks that this change could move were run on it (lock, design,
+structure, placement, antenna, grid, equiv, parasitics, electrical, slack,
+crossings, frozen, clocks, routing, rtl, goals), and all passed but the
+goal on the frame time, which has no figure without the bench::
+
+   PASS  frozen  6 of 6 items passed
+   PASS  slack   78 of 78 items passed
+   PASS  routing 6 of 6 items passed
+   goals: cells_moved 0, cells_removed 0, cells_added 6, nets_rerouted 17, all within bounds
+
+The project checks passed on the E2 layout, the chain map comparison
+included.
+
+R2: release run, ECO part stopped
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 244bfa2,
+``build/`` linked to an empty folder. Release 1.0 came out as in R1: the
+synthesized netlist, placed DEF and final DEF had R1's checksums, and::
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS wmsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every project check passed on that layout. The ECO then gave the same
+layout as E2 (the same final DEF checksum), its timing round read setup
++0.244 ns and hold +0.063 ns in every mode, its GDS and views were written,
+and every project check passed on it, the chain map comparison and both ECO
+selftests included. The ECO's sign-off never started::
+
+   make[2]: *** No rule to make target '/wmsp_chip.v', needed by 'eco-signoff-run'.
+
+The rule named the copy's synthesis folder before the include that sets it.
+Commit 1bdfe22 moves the include ahead. With the sign-off missing, the
+flow-against-sign-off comparison and the ECO's IR maps failed for want of
+their inputs.
+
+The ECO sign-off at the release bars was started again in the same clone and
+build folder, brought to 1bdfe22 (``make eco-signoff
+SIGNOFF_FLAGS=--release``). Make rebuilt nothing. When this record was
+committed it had passed lock, design, size, structure, antenna, placement,
+bench, parasitics, grid, electrical, corners, slack (78 of 78), equiv and
+crossings, and was still running; its end is not recorded here, and release
+1.1 is not signed off at the release bars.

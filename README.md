@@ -8,7 +8,78 @@ record for every closed bubble to a host. It is built in IHP SG13G2 as one flat
 level (`wmsp_chip`) with a 72-pad ring, 13 SRAM macros and a 118 MHz core clock,
 with full scan in four staggered shift groups and memory BIST.
 
-![Routed layout of release 1.0](runs/routed.png)
+![Routed layout of release 1.0, which revision 1.1 keeps](runs/routed.png)
+
+## Release 1.1
+
+Revision 1.1 adds the read-only `REVISION` register (SPI address 0x0F,
+reading 0x0101; release 1.0 reads 0x0000 there) as a functional ECO on the
+routed layout of release 1.0, whose RTL and bench stay frozen. The change is
+six gates on the read-data path of the SPI registers, placed in free sites
+with every start cell locked and wired by an incremental route of the 17
+nets that they touch. **Revision 1.1 is not released yet**: its release run
+had not ended when this tree was committed (see below).
+
+- The RTL and bench changes are patches in [eco/](eco/README.rst), applied
+  by make to a copy in `build/eco/src`.
+- `make eco` makes the ECO on the release 1.0 layout in `build/flow`, with
+  the scripts `flow/eco.tcl`, `flow/eco_timing.tcl` and `flow/eco_finish.tcl`;
+  `make eco-signoff` adds its GDS, views, sign-off, project checks and IR
+  maps; `make signoff` does all of it after release 1.0's sign-off.
+- Its sign-off configuration is [signoff/wmsp_rev11.toml](signoff/wmsp_rev11.toml),
+  with the locked limits of release 1.0, the release 1.0 layout frozen as
+  its start (ports, pins, pin order, outline, clock tree, placement) and the
+  ECO's own goals.
+- The ECO runs, with a before-and-after table, are in
+  [runs/eco-rev11.rst](runs/eco-rev11.rst); the plan and targets in the
+  design plan, section *Revision 1.1 ECO*.
+
+Release run R2 (`make signoff SIGNOFF_FLAGS=--release` in a clean clone with
+`build/` linked to an empty folder, at commit 244bfa2) rebuilt the release
+1.0 layout with the checksums of R1, and release 1.0's configuration ended
+**SIGNOFF PASS** with 30 checks and its record of 17 figures, with every
+project check passing on that layout. It then made the ECO layout (the same,
+checksum for checksum, as run E2's) with its GDS and views, and every
+project check passed on it, the chain map comparison included. Its ECO
+sign-off did not start, because of a make fault (the copy's synthesis
+folder was read before it was set), which commit 1bdfe22 mends. The ECO
+sign-off at the release bars (`make eco-signoff SIGNOFF_FLAGS=--release`,
+same clone and build folder, brought to 1bdfe22) was still running when this
+tree was committed, so release 1.1 has no SIGNOFF PASS at the release bars
+yet. Its last whole sign-off, E1, failed only two items that E2 shows mended.
+
+| target | specification | measured | commit, run |
+| --- | --- | --- | --- |
+| sign-off at release | SIGNOFF PASS with --release, both configurations | release 1.0: PASS (R2); revision 1.1: not run to its end (R2 ECO part stopped by a make fault) | 244bfa2, R2 |
+| sign-off of revision 1.1 | SIGNOFF PASS | E1: 28 passed, failed frozen (an unused fill exception) and goals (19 nets rerouted); E2: all 15 changed-layout checks and the ECO goals pass | 72a5cde, E1; 48e659a, E2 |
+| ECO: cells moved, removed | 0 | 0 and 0 | 48e659a, E2 (goals) |
+| ECO: cells added | at most 12 (twice the 6 planned) | 6 | 48e659a, E2 (goals) |
+| ECO: nets rerouted | at most the 17 the change touches | 17 | 48e659a, E2 (goals) |
+| ECO: frozen start | ports, pins, pin order, outline, clock tree, placement unchanged | unchanged | 48e659a, E2 (frozen) |
+| REVISION register | reads 0x0101, ignores writes, ID unchanged | bench passes on RTL and both netlists; fails on release 1.0's RTL | 72a5cde, E1 (bench, gatesim); CI eco-bench-selftest |
+| setup, every mode, slow corner, 5% OCV | slack >= 0 at 8.474 ns, no worse than release 1.0 (+0.244 ns) | +0.244 ns func and mbist, +1.595 ns shift and capture | 72a5cde, E1; 48e659a, E2 |
+| hold, every mode, every corner | slack >= 0, no worse than release 1.0 (+0.063 ns) | +0.063 ns (fast corner) | 72a5cde, E1; 48e659a, E2 |
+| flow against sign-off, ten worst setup paths | agree | within 0.001 ns, worst +0.244 ns in both (timing round of the ECO layout against sign-off of the same start layout) | 48e659a, E2 and R1 |
+| die outline | at most 8,803,700 um2 | 2966.88 x 2967.30 um, 8,803,623 um2 | 48e659a, E2 (goals) |
+| frame time, dense 10 kHz workload | <= 11,800 cycles | 4,473 cycles | 72a5cde, E1 (bench) |
+| cell instances | about 43,000 (plan, corrected); ceiling 60,000 | 43,048 synthesized from the copy; the ECO layout is release 1.0's with 6 cells added | 72a5cde, E1; 48e659a, E2 |
+| utilization | 53% at RTL freeze | 54.3% placed (release 1.0), 54.9% routed | 244bfa2, R2 ECO layout, check-utilization |
+| core_clk insertion from the pad, slow | <= 3.5 ns | 2.731 ns | 244bfa2, R2 ECO layout, check-clock-tree |
+| core_clk skew, slow | <= 0.6 ns | 0.149 ns; SRAM to its capture flops at most 0.103 ns | 244bfa2, R2 ECO layout, check-clock-tree |
+| clock-path transition, every mode and corner | <= 0.25 ns (derived in the plan) | 0.215 ns worst (spi_sclk pad, slow) | 244bfa2, R2 ECO layout, check-clock-slew |
+| static IR drop, functional workload | <= 1.6% at its own power | 0.37% (4.44 mV at 59.91 mW) | 72a5cde, E1 |
+| static IR drop, random-fill shift | <= 2% at 1.25 times its power | 0.39% | 244bfa2, R2 ECO layout, check-ir-shift |
+| hold buffers | < 10% of cell area | 1.83% | 244bfa2, R2 ECO layout, check-hold-buffers |
+| shift group balance | no group over 30% | 24.5% to 25.3% | 244bfa2, R2 ECO layout, check-shift-groups |
+| scan and BIST on the final netlist | every chain, BIST pass, chain map equal to release 1.0's | 4 chains of 2029/2056/2061/1993 shift, BIST pass, chain map equal | 244bfa2, R2 ECO layout, check-scan, check-bist, eco-chain-map |
+| test-mode capture on the final netlist | one capture edge per group | one capture edge per group, 8,139 of 8,139 flops captured once | 244bfa2, R2 ECO layout, check-scan-capture |
+| RTL check | every register paired | 27,815 of 27,848 compare points proved, 33 on random runs with no difference | 72a5cde, E1; 48e659a, E2 |
+| coverage | 90% lines and branches | 99.25% lines, 97.64% branches | 72a5cde, E1; 48e659a, E2 |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 14 of 20 | 72a5cde, E1; 48e659a, E2 |
+
+The design is one flat level, so the sign-off command's flat timing is the
+chip's timing. The worst paths of every mode are in
+[runs/worst-paths.rst](runs/worst-paths.rst); the ECO left them as they were.
 
 ## Release 1.0
 
@@ -32,44 +103,18 @@ and integration notes are built or written as listed below. What is still
 open is listed under Open items.
 
 You build the hand-off set with `make signoff` (or, for a finished layout,
-`make views` and `make ir-maps`). `build/flow/views` then holds the GDS with
+`make views` and `make ir-maps`). `build/flow/views` then holds release
+1.0's set and `build/eco/flow/views` revision 1.1's: the GDS with
 seal ring and fill, the LEF, the Liberty models at the slow, typical and fast
 corners, the final netlist, the SPEF, the SDC of each mode and the chain map.
 [doc/integration.rst](doc/integration.rst) is the guide for board and test
 integration, and [runs/ir.rst](runs/ir.rst) holds the IR figures and voltage
-maps of both modes.
+maps of both modes (`runs/ir_*.png` of release 1.0, `runs/ir_rev11_*.png` of
+revision 1.1).
 
-The table gives each target of the specification against the release run,
-with the commit and the run that gave it (runs are listed in
-[runs/README.rst](runs/README.rst), sign-off runs in
-[runs/signoff-runs.rst](runs/signoff-runs.rst)). The project checks' figures
-come from the same layout.
-
-| target | specification | measured | commit, run |
-| --- | --- | --- | --- |
-| sign-off at release | SIGNOFF PASS with --release | SIGNOFF PASS, 30 checks, record within tolerance | e63a77a, R1 |
-| setup, every mode, slow corner, 5% OCV | slack >= 0 at 8.474 ns | +0.244 ns func and mbist, +1.595 ns shift and capture | e63a77a, R1 |
-| hold, every mode, every corner | slack >= 0 | +0.063 ns (fast corner) | e63a77a, R1 |
-| die outline | at most 8,803,700 um2 | 2966.88 x 2967.30 um, 8,803,623 um2 | e63a77a, R1 (goals) |
-| frame time, dense 10 kHz workload | <= 11,800 cycles | 4,473 cycles | e63a77a, R1 (bench) |
-| cell instances | about 43,000 (plan, corrected); ceiling 60,000 | 42,981 (39,876 without buffers and ties) | e63a77a, R1 |
-| utilization | 53% at RTL freeze | 53.0% at freeze; 54.3% placed, 54.9% routed | e63a77a, R1, check-utilization |
-| core_clk insertion from the pad, slow | <= 3.5 ns | 2.731 ns | e63a77a, R1, check-clock-tree |
-| core_clk skew, slow | <= 0.6 ns | 0.149 ns; SRAM to its capture flops at most 0.103 ns | e63a77a, R1, check-clock-tree |
-| clock-path transition, every mode and corner | <= 0.25 ns (derived in the plan) | 0.215 ns worst (spi_sclk pad, slow) | e63a77a, R1, check-clock-slew |
-| static IR drop, functional workload | <= 1.6% at its own power | 0.37% (4.44 mV at 59.91 mW) | e63a77a, R1 |
-| static IR drop, random-fill shift | <= 2% at 1.25 times its power | 0.39% | e63a77a, R1, check-ir-shift |
-| hold buffers | < 10% of cell area | 1.83% (1,300 cells) | e63a77a, R1, check-hold-buffers |
-| shift group balance | no group over 30% | 24.5% to 25.3% | e63a77a, R1, check-shift-groups |
-| scan and BIST on the final netlist | every chain, BIST pass | 4 chains of 2029/2056/2061/1993 shift, BIST pass | e63a77a, R1, check-scan, check-bist |
-| test-mode capture on the final netlist | one capture edge per group | each group enable low once for 40 ns, one capture edge per group, 8,139 of 8,139 flops captured once | e63a77a, R1, check-scan-capture |
-| RTL check without moved registers | every register paired | 8,103 of 8,136 proved, 33 on random runs with no difference, no `[[retimed]]` | e63a77a, R1 |
-| coverage | 90% lines and branches | 99.2% lines, 97.5% branches | e63a77a, R1 |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 14 of 20 | e63a77a, R1 |
-
-The design is one flat level, so the sign-off command's flat timing is the
-chip's timing. The worst paths of every mode are in
-[runs/worst-paths.rst](runs/worst-paths.rst).
+Release 1.0's figures against every target are those of run R1 in
+[runs/signoff-runs.rst](runs/signoff-runs.rst); revision 1.1 keeps them
+apart from the rows above.
 
 ## RTL freeze and outline
 
@@ -87,8 +132,14 @@ test, written in its commit.
 ## Open items
 
 - The functional setup margin is 0.244 ns at the slow corner (2.9% of the
-  period), on a logic path of the ADC FIFO's read side. Sign-off's slow
-  extraction finds 0.26 ns less than the flow's own on that path.
+  period), on a logic path of the ADC FIFO's read side, in both revisions.
+  The release stages' own timing read 0.505 ns there; the ECO's timing
+  round, with sign-off's parasitics and Liberty, reads what sign-off reads.
+  The release stages still time with the platform's RC and the kit's newer
+  cell Liberty, so a new layout would meet the same gap.
+- The ECO script serves combinational changes on existing registers only;
+  the layout has no spare cells, so every ECO changes the base layers
+  ([doc/integration.rst](doc/integration.rst), Revisions and ECOs).
 - Two mutation survivors are not answered: the free-label SRAM's read data
   captured in every cycle (an equivalence run reports a difference that the
   real macro cannot show, and the whole-core run gave no answer) and the
@@ -112,8 +163,10 @@ default) and the open flow's IHP platform views from `$FLOW_HOME`
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks: scene check, bench with coverage and mutants (every run holds the held-output assertion), the test-mode bench and its selftest, synthesis, placement, placement gates, floorplan check, equivalence of the placed netlist, early sign-off |
-| `make signoff` | rebuilds from the RTL to the GDS, writes the hand-off views, runs the whole sign-off, the project checks and the IR maps (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make ci` | the landing checks: scene check, bench with coverage and mutants (every run holds the held-output assertion), revision 1.1's lock, design and bench checks on the patched copy and the selftest of its revision check, the test-mode bench and its selftest, synthesis, placement, placement gates, floorplan check, equivalence of the placed netlist, early sign-off |
+| `make signoff` | rebuilds from the RTL to the GDS, writes the hand-off views, runs the whole sign-off, the project checks and the IR maps, then the same for the revision 1.1 ECO (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make eco` | the revision 1.1 ECO on the release 1.0 layout in `build/flow`, into `build/eco/flow` ([eco/README.rst](eco/README.rst)) |
+| `make eco-signoff` | the ECO's GDS and views, its sign-off (`signoff/wmsp_rev11.toml`), the project checks on its layout, the chain map comparison, the flow against sign-off slack and its IR maps |
 | `make bench` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make lint` | lint of the whole chip |
 | `make synth` | synthesis at LANES 1 into `build/synth` |
@@ -124,6 +177,7 @@ default) and the open flow's IHP platform views from `$FLOW_HOME`
 | `make test-mode` | the test-mode bench on the RTL: scan phase order, reset bypass, scan enable staging |
 | `make worst-paths` | the worst setup and hold path of every mode on the final layout |
 | `make checks` | the project's own checks (scan shift, scan capture, BIST and reset on the netlist, utilization, clock tree, hold buffers, shift groups, shift IR drop, clock slew, signal layers) |
+| `make eco-checks` | the same checks on the ECO layout, with the patched copy's RTL for the reset check |
 
 The test command, which `.ci/run` calls, is `make ci`. `build/` can be a link
 to a folder outside the checkout; every stage is redone when the content of
@@ -133,14 +187,15 @@ its inputs changes.
 
 | folder | contents |
 | --- | --- |
-| `rtl/` | SystemVerilog, one module per file; `rtl/wmsp.f` lists them in order |
+| `rtl/` | SystemVerilog of release 1.0, one module per file, frozen; `rtl/wmsp.f` lists them in order |
+| `eco/` | revision 1.1: the RTL and bench patches, the copy's design description and the ECO's make rules |
 | `tb/` | the chip testbench, twelve runs, and the test-mode bench |
 | `model/` | the reference model and the scene generator of `tests/cases/` |
 | `tests/` | scenes and expectations (`cases/`), unit checks (`unit/`), mutant equivalence runs (`equiv/`) |
 | `constraints/` | one SDC for each mode: func, mbist, shift, capture |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS and hand-off views |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS and hand-off views; the ECO scripts (`eco*.tcl`, `eco_wires.py`, `eco_paths.py`) |
 | `checks/` | the project's own checks beside sign-off |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configuration, the specification's limits and the open items |
+| `signoff/` | sign-off configurations of release 1.0 (`wmsp.toml`) and revision 1.1 (`wmsp_rev11.toml`), their shared settings (`chip.toml`), the specification's limits and the open items |
 | `doc/` | the plan, the interface, the labeling specification, the review table and the integration notes for board and test |
 | `runs/` | the table of runs and a record of each run that decided something |
