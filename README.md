@@ -131,6 +131,11 @@ test, written in its commit.
 
 ## Open items
 
+- Release 1.1 has no SIGNOFF PASS at the release bars: the ECO part of
+  release run R2 stopped on a make fault, and its second start had not
+  ended at this commit ([runs/eco-rev11.rst](runs/eco-rev11.rst)). The ECO's
+  flow-against-sign-off table of R2 and its IR maps of revision 1.1
+  (`runs/ir_rev11_*.png`) are therefore not committed.
 - The functional setup margin is 0.244 ns at the slow corner (2.9% of the
   period), on a logic path of the ADC FIFO's read side, in both revisions.
   The release stages' own timing read 0.505 ns there; the ECO's timing
