@@ -17,8 +17,9 @@ reading 0x0101; release 1.0 reads 0x0000 there) as a functional ECO on the
 routed layout of release 1.0, whose RTL and bench stay frozen. The change is
 six gates on the read-data path of the SPI registers, placed in free sites
 with every start cell locked and wired by an incremental route of the 17
-nets that they touch. **Revision 1.1 is not released yet**: its release run
-had not ended when this tree was committed (see below).
+nets that they touch. Revision 1.1 (commit 1bdfe22) ends **SIGNOFF PASS** at
+the release bars, but its release run was made in two parts (see below), so
+it is not yet released from one clean run.
 
 - The RTL and bench changes are patches in [eco/](eco/README.rst), applied
   by make to a copy in `build/eco/src`.
@@ -44,13 +45,16 @@ project check passed on it, the chain map comparison included. Its ECO
 sign-off did not start, because of a make fault (the copy's synthesis
 folder was read before it was set), which commit 1bdfe22 mends. The ECO
 sign-off at the release bars (`make eco-signoff SIGNOFF_FLAGS=--release`,
-same clone and build folder, brought to 1bdfe22) was still running when this
-tree was committed, so release 1.1 has no SIGNOFF PASS at the release bars
-yet. Its last whole sign-off, E1, failed only two items that E2 shows mended.
+same clone and build folder, brought to 1bdfe22, nothing rebuilt) ended
+**SIGNOFF PASS** with 31 checks, the frozen start, the ECO goals and its
+record of 17 figures included ([runs/signoff-R2-rev11.txt](runs/signoff-R2-rev11.txt)).
+The flow's timing round agreed with sign-off within 0.001 ns on the ten
+worst setup endpoints. The project checks and IR maps of that second part
+had not ended at this commit.
 
 | target | specification | measured | commit, run |
 | --- | --- | --- | --- |
-| sign-off at release | SIGNOFF PASS with --release, both configurations | release 1.0: PASS (R2); revision 1.1: not run to its end (R2 ECO part stopped by a make fault) | 244bfa2, R2 |
+| sign-off at release | SIGNOFF PASS with --release, both configurations | release 1.0: SIGNOFF PASS, 30 checks; revision 1.1: SIGNOFF PASS, 31 checks (second part of R2) | 244bfa2 and 1bdfe22, R2 |
 | sign-off of revision 1.1 | SIGNOFF PASS | E1: 28 passed, failed frozen (an unused fill exception) and goals (19 nets rerouted); E2: all 15 changed-layout checks and the ECO goals pass | 72a5cde, E1; 48e659a, E2 |
 | ECO: cells moved, removed | 0 | 0 and 0 | 48e659a, E2 (goals) |
 | ECO: cells added | at most 12 (twice the 6 planned) | 6 | 48e659a, E2 (goals) |
@@ -131,11 +135,11 @@ test, written in its commit.
 
 ## Open items
 
-- Release 1.1 has no SIGNOFF PASS at the release bars: the ECO part of
-  release run R2 stopped on a make fault, and its second start had not
-  ended at this commit ([runs/eco-rev11.rst](runs/eco-rev11.rst)). The ECO's
-  flow-against-sign-off table of R2 and its IR maps of revision 1.1
-  (`runs/ir_rev11_*.png`) are therefore not committed.
+- Release 1.1's release run is in two parts at two commits (release 1.0 and
+  the ECO layout at 244bfa2, the ECO sign-off at 1bdfe22 after a make fault),
+  so one uninterrupted release run from a clean checkout of 1bdfe22 is still
+  to be made ([runs/eco-rev11.rst](runs/eco-rev11.rst)). The IR maps of
+  revision 1.1 (`runs/ir_rev11_*.png`) are not committed.
 - The functional setup margin is 0.244 ns at the slow corner (2.9% of the
   period), on a logic path of the ADC FIFO's read side, in both revisions.
   The release stages' own timing read 0.505 ns there; the ECO's timing
