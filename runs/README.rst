@@ -28,7 +28,8 @@ S6   697bf42  1     sign-off  +0.244   0.000    +0.063   0        0     0.923 mm
 R1   e63a77a  1     release   +0.244   0.000    +0.063   0        0     0.923 mm2, 55%         signoff-runs.rst, SIGNOFF PASS, release 1.0
 E1   72a5cde  1     ECO       +0.244   0.000    +0.063   0        0     0.923 mm2, 55%         eco-rev11.rst, frozen and goals failed
 E2   48e659a  1     ECO       +0.244   0.000    +0.063   0        0     0.923 mm2, 55%         eco-rev11.rst, partial sign-off, all passed
-R2   244bfa2  1     release   +0.244   0.000    +0.063   0        0     0.923 mm2, 55%         eco-rev11.rst, release 1.0 PASS, ECO not signed
+R2   244bfa2  1     release   +0.244   0.000    +0.063   0        0     0.923 mm2, 55%         eco-rev11.rst, PASS both, ECO part in a second start
+R3   b6c690e  1     release   +0.244   0.000    +0.063   0        0     0.923 mm2, 55%         eco-rev11.rst, SIGNOFF PASS both, release 1.1
 ==== ======== ===== ========= ======== ======== ======== ======== ===== ===================== ==============================
 
 Commands of a placement run, from the project's root (build/ is a link to a

@@ -16,23 +16,24 @@ The table gives release 1.0 (run R1) against the ECO layout of each run.
 Cells added, resized, moved and removed and the nets rerouted are the
 sign-off command's frozen figures against the start layout.
 
-======================== ============ =========== =========== =========== ===========
-figure                   release 1.0  E0          E1          E2          R2
-======================== ============ =========== =========== =========== ===========
-commit                   e63a77a      6be82b7     72a5cde     48e659a     244bfa2
-cells added              --           (no answer) 6           6           6
-cells resized            --           (no answer) 0           0           0
-cells moved              --           (no answer) 0           0           0
-cells removed            --           (no answer) 0           0           0
-nets rerouted            --           (no answer) 19          17          17
-setup WNS, all modes     +0.244 ns    +0.244 ns   +0.244 ns   +0.244 ns   +0.244 ns
-hold WNS, all corners    +0.063 ns    +0.063 ns   +0.063 ns   +0.063 ns   +0.063 ns
-IR drop, workload        0.37%        (no answer) 0.37%       not run     0.37%
-DRC (deck)               0            not run     0           not run     0
-verdict                  PASS         stopped     FAIL        partial     PASS
-======================== ============ =========== =========== =========== ===========
+======================== ============ =========== =========== =========== =========== ===========
+figure                   release 1.0  E0          E1          E2          R2          R3
+======================== ============ =========== =========== =========== =========== ===========
+commit                   e63a77a      6be82b7     72a5cde     48e659a     244bfa2     b6c690e
+cells added              --           (no answer) 6           6           6           6
+cells resized            --           (no answer) 0           0           0           0
+cells moved              --           (no answer) 0           0           0           0
+cells removed            --           (no answer) 0           0           0           0
+nets rerouted            --           (no answer) 19          17          17          17
+setup WNS, all modes     +0.244 ns    +0.244 ns   +0.244 ns   +0.244 ns   +0.244 ns   +0.244 ns
+hold WNS, all corners    +0.063 ns    +0.063 ns   +0.063 ns   +0.063 ns   +0.063 ns   +0.063 ns
+IR drop, workload        0.37%        (no answer) 0.37%       not run     0.37%       0.37%
+DRC (deck)               0            not run     0           not run     0           0
+verdict                  PASS         stopped     FAIL        partial     PASS        PASS
+======================== ============ =========== =========== =========== =========== ===========
 
-R2's column is its second start at 1bdfe22 (below).
+R2's column is its second start at 1bdfe22 (below). R3 is the release run
+of revision 1.1.
 
 E0: cell and net of the same name
 ---------------------------------
@@ -137,4 +138,51 @@ worst functional setup endpoints (worst +0.244 ns in both). The project
 checks and the IR maps of that second start had not ended when this record
 was committed; the same checks had passed on the same layout in R2's first
 start. The run is in two parts, at two commits, in one clone, and not one
-uninterrupted run from a clean checkout of the release commit.
+uninterrupted run from a clean checkout of the release commit, so it was
+followed by R3.
+
+R3: release run of revision 1.1
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
+b6c690e, with ``build/`` linked to an empty folder, in one uninterrupted
+run of 110 minutes that ended with status 0. Release 1.0 was rebuilt with
+R1's final DEF checksum and figures, and its configuration ended::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS wmsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every project check passed on that layout. The ECO then placed the same six
+gates at the same sites as E2 and R2 (the same final DEF checksum as R2's),
+its timing round read setup
++0.244 ns and hold +0.063 ns, and make wrote its GDS with seal ring and
+fill and its hand-off views (LEF, Liberty at the slow, typical and fast
+corners, netlist, SPEF, the SDC of each mode, chain map) in
+``build/eco/flow/views``. Revision 1.1's configuration ended::
+
+   PASS  frozen       6 of 6 items passed, 316 s
+   PASS  slack        78 of 78 items passed, 162 s
+   PASS  drc          3 of 3 items passed, 1474 s
+   PASS  lvs          26 of 26 items passed, 1906 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS wmsp_rev11: 31 passed; not applicable: rebuilt, levels, faults
+
+with the goals at cells_added 6 (at most 12), cells_moved 0, cells_removed
+0 and nets_rerouted 17 (at most 17), and no cell resized. The flow's timing
+round agreed with sign-off within 0.001 ns on the ten worst functional setup
+endpoints. Every project check passed on the ECO layout: the chain map
+comparison, scan shift (2029, 2056, 2061 and 1993 flops), scan capture,
+BIST, the reset check on the patched RTL and the ECO netlist, utilization
+(54.9% routed), clock tree (insertion 2.731 ns, skew 0.148 ns, SRAM to
+capture flops at most 0.103 ns), hold buffers (1.83%), shift groups (24.5%
+to 25.3%), shift IR (0.39% at 1.25 times its power), clock slew (0.215 ns
+worst) and signal layers, and both ECO selftests failed on their bad inputs
+as they must. The IR maps of both modes were drawn (``runs/ir_rev11_*.png``,
+figures in ``runs/ir.rst``); they give the same drops as release 1.0's.
+
+The lines are in ``runs/signoff-R3.txt``. The sub-make of the ECO's project
+checks prints make's warnings that the ECO rules override the release
+rules for the ECO layout's stamps, DEF, database and netlist. That is
+intended, so that the sub-make builds nothing in the ECO folder.
+

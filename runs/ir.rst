@@ -2,8 +2,9 @@ IR drop of both modes
 =====================
 
 The figures and pictures below come from the layout of sign-off run S6,
-which was built from commit 697bf42. They will be taken again on a newer
-layout. Both modes are solved statically at the typical corner and 1.2 V,
+which was built from commit 697bf42. Release run R1 rebuilt that layout
+and R3 rebuilt it again with the same figures, and the section on revision
+1.1 gives its ECO layout's maps. Both modes are solved statically at the typical corner and 1.2 V,
 with each rail fed at the five points of the core ring that face its supply
 pads (``[power] sources`` in ``signoff/chip.toml``). Each feed point is a
 20 um square on the ring layer given there.
@@ -113,6 +114,36 @@ that layout and the flow at another folder::
      - Shift, VSS
    * - .. image:: ir_shift_VDD.png
      - .. image:: ir_shift_VSS.png
+
+Revision 1.1
+------------
+
+The ECO layout of release run R3 (commit b6c690e) gave the same drops as
+S6 and R1. Its six added gates raise the workload power by 0.0002 mW
+(59.9125 against 59.9123 mW), and sign-off's
+ir check read::
+
+   drop/VDD  0.36992 % (at most 1.6), 4.44 mV at rebuffer9376 (1866.21, 1455.47)
+   drop/VSS  0.28075 % (at most 1.6), 3.37 mV at _46373_ (1794.24, 1436.69)
+
+The shift check on the same layout read 0.39% at 1.25 times the power,
+and ``make signoff`` drew the maps of revision 1.1 with the figures of the
+table above::
+
+   ir-maps: func VDD worst drop 4.44 mV (0.370% of 1.2 V)
+   ir-maps: shift VDD worst drop 3.75 mV (0.313% of 1.2 V)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Functional, VDD
+     - Functional, VSS
+   * - .. image:: ir_rev11_func_VDD.png
+     - .. image:: ir_rev11_func_VSS.png
+   * - Shift, VDD
+     - Shift, VSS
+   * - .. image:: ir_rev11_shift_VDD.png
+     - .. image:: ir_rev11_shift_VSS.png
 
 Changes to the shift check
 --------------------------

@@ -281,3 +281,18 @@ IR drop, workload              0.37%        0.37%
 synthesized cells              42,981       42,981
 checks failed                  0            0
 ============================== ============ ============
+
+Release 1.0 in R2 and R3
+------------------------
+
+The release runs of revision 1.1 (R2 at commit 244bfa2 and R3 at b6c690e,
+each in a clean clone with ``build/`` linked to an empty folder) rebuilt
+release 1.0 first. Both gave R1's final DEF checksum, and its configuration
+ended within its record in both::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS wmsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every project check passed on that layout in both runs. The lines of R3
+are in ``runs/signoff-R3.txt``, and the ECO part of both runs in
+``runs/eco-rev11.rst``.

@@ -17,9 +17,8 @@ reading 0x0101; release 1.0 reads 0x0000 there) as a functional ECO on the
 routed layout of release 1.0, whose RTL and bench stay frozen. The change is
 six gates on the read-data path of the SPI registers, placed in free sites
 with every start cell locked and wired by an incremental route of the 17
-nets that they touch. Revision 1.1 (commit 1bdfe22) ends **SIGNOFF PASS** at
-the release bars, but its release run was made in two parts (see below), so
-it is not yet released from one clean run.
+nets that they touch. Release 1.1 is commit b6c690e, signed off by release
+run R3.
 
 - The RTL and bench changes are patches in [eco/](eco/README.rst), applied
   by make to a copy in `build/eco/src`.
@@ -35,51 +34,49 @@ it is not yet released from one clean run.
   [runs/eco-rev11.rst](runs/eco-rev11.rst); the plan and targets in the
   design plan, section *Revision 1.1 ECO*.
 
-Release run R2 (`make signoff SIGNOFF_FLAGS=--release` in a clean clone with
-`build/` linked to an empty folder, at commit 244bfa2) rebuilt the release
-1.0 layout with the checksums of R1, and release 1.0's configuration ended
-**SIGNOFF PASS** with 30 checks and its record of 17 figures, with every
-project check passing on that layout. It then made the ECO layout (the same,
-checksum for checksum, as run E2's) with its GDS and views, and every
-project check passed on it, the chain map comparison included. Its ECO
-sign-off did not start, because of a make fault (the copy's synthesis
-folder was read before it was set), which commit 1bdfe22 mends. The ECO
-sign-off at the release bars (`make eco-signoff SIGNOFF_FLAGS=--release`,
-same clone and build folder, brought to 1bdfe22, nothing rebuilt) ended
-**SIGNOFF PASS** with 31 checks, the frozen start, the ECO goals and its
-record of 17 figures included ([runs/signoff-R2-rev11.txt](runs/signoff-R2-rev11.txt)).
-The flow's timing round agreed with sign-off within 0.001 ns on the ten
-worst setup endpoints. The project checks and IR maps of that second part
-had not ended at this commit.
+Release run R3 (`make signoff SIGNOFF_FLAGS=--release` in a clean clone of
+commit b6c690e with `build/` linked to an empty folder, one uninterrupted
+run of 110 minutes) rebuilt the release 1.0 layout with the final DEF
+checksum of R1, and release 1.0's configuration ended **SIGNOFF PASS** with
+30 checks and its record of 17 figures. It then made the ECO layout (the
+same final DEF checksum as the earlier runs E2 and R2) with its GDS, views
+and chain map, and revision 1.1's configuration ended **SIGNOFF PASS** at
+the release bars with 31 checks, the frozen start, the ECO goals and its
+record of 17 figures included. Every project check passed on both layouts,
+and the IR maps of both modes were drawn for each
+([runs/signoff-R3.txt](runs/signoff-R3.txt)). The flow's timing round
+agreed with sign-off within 0.001 ns on the ten worst setup endpoints. The
+earlier release run R2 was made in two parts because of a make fault, which
+is why R3 was run.
 
 | target | specification | measured | commit, run |
 | --- | --- | --- | --- |
-| sign-off at release | SIGNOFF PASS with --release, both configurations | release 1.0: SIGNOFF PASS, 30 checks; revision 1.1: SIGNOFF PASS, 31 checks (second part of R2) | 244bfa2 and 1bdfe22, R2 |
-| sign-off of revision 1.1 | SIGNOFF PASS | E1: 28 passed, failed frozen (an unused fill exception) and goals (19 nets rerouted); E2: all 15 changed-layout checks and the ECO goals pass | 72a5cde, E1; 48e659a, E2 |
-| ECO: cells moved, removed | 0 | 0 and 0 | 48e659a, E2 (goals) |
-| ECO: cells added | at most 12 (twice the 6 planned) | 6 | 48e659a, E2 (goals) |
-| ECO: nets rerouted | at most the 17 the change touches | 17 | 48e659a, E2 (goals) |
-| ECO: frozen start | ports, pins, pin order, outline, clock tree, placement unchanged | unchanged | 48e659a, E2 (frozen) |
-| REVISION register | reads 0x0101, ignores writes, ID unchanged | bench passes on RTL and both netlists; fails on release 1.0's RTL | 72a5cde, E1 (bench, gatesim); CI eco-bench-selftest |
-| setup, every mode, slow corner, 5% OCV | slack >= 0 at 8.474 ns, no worse than release 1.0 (+0.244 ns) | +0.244 ns func and mbist, +1.595 ns shift and capture | 72a5cde, E1; 48e659a, E2 |
-| hold, every mode, every corner | slack >= 0, no worse than release 1.0 (+0.063 ns) | +0.063 ns (fast corner) | 72a5cde, E1; 48e659a, E2 |
-| flow against sign-off, ten worst setup paths | agree | within 0.001 ns, worst +0.244 ns in both (timing round of the ECO layout against sign-off of the same start layout) | 48e659a, E2 and R1 |
-| die outline | at most 8,803,700 um2 | 2966.88 x 2967.30 um, 8,803,623 um2 | 48e659a, E2 (goals) |
-| frame time, dense 10 kHz workload | <= 11,800 cycles | 4,473 cycles | 72a5cde, E1 (bench) |
-| cell instances | about 43,000 (plan, corrected); ceiling 60,000 | 43,048 synthesized from the copy; the ECO layout is release 1.0's with 6 cells added | 72a5cde, E1; 48e659a, E2 |
-| utilization | 53% at RTL freeze | 54.3% placed (release 1.0), 54.9% routed | 244bfa2, R2 ECO layout, check-utilization |
-| core_clk insertion from the pad, slow | <= 3.5 ns | 2.731 ns | 244bfa2, R2 ECO layout, check-clock-tree |
-| core_clk skew, slow | <= 0.6 ns | 0.149 ns; SRAM to its capture flops at most 0.103 ns | 244bfa2, R2 ECO layout, check-clock-tree |
-| clock-path transition, every mode and corner | <= 0.25 ns (derived in the plan) | 0.215 ns worst (spi_sclk pad, slow) | 244bfa2, R2 ECO layout, check-clock-slew |
-| static IR drop, functional workload | <= 1.6% at its own power | 0.37% (4.44 mV at 59.91 mW) | 72a5cde, E1 |
-| static IR drop, random-fill shift | <= 2% at 1.25 times its power | 0.39% | 244bfa2, R2 ECO layout, check-ir-shift |
-| hold buffers | < 10% of cell area | 1.83% | 244bfa2, R2 ECO layout, check-hold-buffers |
-| shift group balance | no group over 30% | 24.5% to 25.3% | 244bfa2, R2 ECO layout, check-shift-groups |
-| scan and BIST on the final netlist | every chain, BIST pass, chain map equal to release 1.0's | 4 chains of 2029/2056/2061/1993 shift, BIST pass, chain map equal | 244bfa2, R2 ECO layout, check-scan, check-bist, eco-chain-map |
-| test-mode capture on the final netlist | one capture edge per group | one capture edge per group, 8,139 of 8,139 flops captured once | 244bfa2, R2 ECO layout, check-scan-capture |
-| RTL check | every register paired | 27,815 of 27,848 compare points proved, 33 on random runs with no difference | 72a5cde, E1; 48e659a, E2 |
-| coverage | 90% lines and branches | 99.25% lines, 97.64% branches | 72a5cde, E1; 48e659a, E2 |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 14 of 20 | 72a5cde, E1; 48e659a, E2 |
+| sign-off at release | SIGNOFF PASS with --release, both configurations | release 1.0: SIGNOFF PASS, 30 checks; revision 1.1: SIGNOFF PASS, 31 checks | b6c690e, R3 |
+| earlier sign-off runs of revision 1.1 | SIGNOFF PASS | E1: 28 passed, failed frozen (an unused fill exception) and goals (19 nets rerouted); E2: all 15 changed-layout checks and the ECO goals pass | 72a5cde, E1; 48e659a, E2 |
+| ECO: cells moved, removed, resized | 0 | 0, 0 and 0 | b6c690e, R3 (goals, frozen figures) |
+| ECO: cells added | at most 12 (twice the 6 planned) | 6 | b6c690e, R3 (goals) |
+| ECO: nets rerouted | at most the 17 the change touches | 17 | b6c690e, R3 (goals) |
+| ECO: frozen start | ports, pins, pin order, outline, clock tree, placement unchanged | unchanged | b6c690e, R3 (frozen) |
+| REVISION register | reads 0x0101, ignores writes, ID unchanged | bench passes on RTL and both netlists; fails on release 1.0's RTL | b6c690e, R3 (bench, gatesim); CI eco-bench-selftest |
+| setup, every mode, slow corner, 5% OCV | slack >= 0 at 8.474 ns, no worse than release 1.0 (+0.244 ns) | +0.244 ns func and mbist, +1.595 ns shift and capture | b6c690e, R3 |
+| hold, every mode, every corner | slack >= 0, no worse than release 1.0 (+0.063 ns) | +0.063 ns (fast corner) | b6c690e, R3 |
+| flow against sign-off, ten worst setup paths | agree | within 0.001 ns, worst +0.244 ns in both (timing round of the ECO layout against its sign-off) | b6c690e, R3 (eco-paths) |
+| die outline | at most 8,803,700 um2 | 2966.88 x 2967.30 um, 8,803,623 um2 | b6c690e, R3 (goals) |
+| frame time, dense 10 kHz workload | <= 11,800 cycles | 4,473 cycles | b6c690e, R3 (bench) |
+| cell instances | about 43,000 (plan, corrected); ceiling 60,000 | 43,048 synthesized from the copy; the ECO layout is release 1.0's with 6 cells added | b6c690e, R3 |
+| utilization | 53% at RTL freeze | 54.3% placed (release 1.0), 54.9% routed | b6c690e, R3 ECO layout, check-utilization |
+| core_clk insertion from the pad, slow | <= 3.5 ns | 2.731 ns | b6c690e, R3 ECO layout, check-clock-tree |
+| core_clk skew, slow | <= 0.6 ns | 0.148 ns; SRAM to its capture flops at most 0.103 ns | b6c690e, R3 ECO layout, check-clock-tree |
+| clock-path transition, every mode and corner | <= 0.25 ns (derived in the plan) | 0.215 ns worst (spi_sclk pad, slow) | b6c690e, R3 ECO layout, check-clock-slew |
+| static IR drop, functional workload | <= 1.6% at its own power | 0.37% (4.44 mV at 59.91 mW) | b6c690e, R3 |
+| static IR drop, random-fill shift | <= 2% at 1.25 times its power | 0.39% | b6c690e, R3 ECO layout, check-ir-shift |
+| hold buffers | < 10% of cell area | 1.83% | b6c690e, R3 ECO layout, check-hold-buffers |
+| shift group balance | no group over 30% | 24.5% to 25.3% | b6c690e, R3 ECO layout, check-shift-groups |
+| scan and BIST on the final netlist | every chain, BIST pass, chain map equal to release 1.0's | 4 chains of 2029/2056/2061/1993 shift, BIST pass, chain map equal | b6c690e, R3 ECO layout, check-scan, check-bist, eco-chain-map |
+| test-mode capture on the final netlist | one capture edge per group | one capture edge per group, 8,139 of 8,139 flops captured once | b6c690e, R3 ECO layout, check-scan-capture |
+| RTL check | every register paired | 8,103 of 8,136 register next states proved, the other 33 without a difference in 64 random runs of 20,000 cycles; every output, clock, reset and macro input proved | b6c690e, R3 (rtl) |
+| coverage | 90% lines and branches | 99.25% lines, 97.64% branches | b6c690e, R3 |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 14 of 20 | b6c690e, R3 |
 
 The design is one flat level, so the sign-off command's flat timing is the
 chip's timing. The worst paths of every mode are in
@@ -107,7 +104,8 @@ and integration notes are built or written as listed below. What is still
 open is listed under Open items.
 
 You build the hand-off set with `make signoff` (or, for a finished layout,
-`make views` and `make ir-maps`). `build/flow/views` then holds release
+`make views` and `make ir-maps`, which `make eco-views` and `make
+eco-ir-maps` call on the ECO layout). `build/flow/views` then holds release
 1.0's set and `build/eco/flow/views` revision 1.1's: the GDS with
 seal ring and fill, the LEF, the Liberty models at the slow, typical and fast
 corners, the final netlist, the SPEF, the SDC of each mode and the chain map.
@@ -135,11 +133,6 @@ test, written in its commit.
 
 ## Open items
 
-- Release 1.1's release run is in two parts at two commits (release 1.0 and
-  the ECO layout at 244bfa2, the ECO sign-off at 1bdfe22 after a make fault),
-  so one uninterrupted release run from a clean checkout of 1bdfe22 is still
-  to be made ([runs/eco-rev11.rst](runs/eco-rev11.rst)). The IR maps of
-  revision 1.1 (`runs/ir_rev11_*.png`) are not committed.
 - The functional setup margin is 0.244 ns at the slow corner (2.9% of the
   period), on a logic path of the ADC FIFO's read side, in both revisions.
   The release stages' own timing read 0.505 ns there; the ECO's timing
