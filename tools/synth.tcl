@@ -1,12 +1,15 @@
 # Chip synthesis
 
-lassign $argv lanes out_dir file_list
+lassign $argv lanes out_dir file_list sdc_file
 if {$lanes eq "" || $out_dir eq ""} {
-    error "usage: gatesyn tools/synth.tcl LANES OUT_DIR \[FILE_LIST\]"
+    error "usage: gatesyn tools/synth.tcl LANES OUT_DIR \[FILE_LIST \[SDC\]\]"
 }
 set root [file normalize [file join [file dirname [info script]] ..]]
 if {$file_list eq ""} {
     set file_list $root/rtl/wmsp.f
+}
+if {$sdc_file eq ""} {
+    set sdc_file $root/constraints/wmsp_func.sdc
 }
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 file mkdir $out_dir
@@ -79,7 +82,7 @@ close $list
 read_rtl -top wmsp_chip -parameter LANES=$lanes -arrays bits {*}$sources
 
 # Read the functional constraints
-read_sdc $root/constraints/wmsp_func.sdc
+read_sdc $sdc_file
 
 # Keep the pads, clock and reset muxes, clock gates and scan output muxes
 # Every pad belongs to the ring even while the logic behind it reads
