@@ -1,7 +1,7 @@
 # Rewarewa-WMSP sign-off settings of the chip, shared by the configuration
-# of each revision: macros, modes, corners, crossings, inserted scan,
-# physical views, decks, supply feeds and pad pins. The configurations
-# add their limits, design description and layout files.
+# of each revision and speed grade: macros, corners, crossings, inserted
+# scan, physical views, decks, supply feeds and pad pins. The configurations
+# add their limits, modes, design description and layout files.
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -14,22 +14,6 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/wmsp_func.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/wmsp_mbist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/wmsp_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/wmsp_capture.sdc"]
 
 # Pad cells' timing views beside the core library of each corner
 [[corner]]

@@ -1,6 +1,6 @@
 # Rewarewa-WMSP sign-off configuration of release 1.0
 
-include = ["signoff/wmsp.limits.toml", "signoff/chip.toml"]
+include = ["signoff/wmsp.limits.toml", "signoff/chip.toml", "signoff/modes.toml"]
 design = "design.json"
 patience = 4
 

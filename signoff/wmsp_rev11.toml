@@ -3,7 +3,7 @@
 # It reads the patched copy of the RTL and bench, the synthesis of that copy,
 # and the layout that the ECO script writes.
 
-include = ["signoff/wmsp_rev11.limits.toml", "signoff/chip.toml"]
+include = ["signoff/wmsp_rev11.limits.toml", "signoff/chip.toml", "signoff/modes.toml"]
 design = "$eco/src/design.json"
 patience = 4
 
@@ -35,6 +35,11 @@ max = 0
 [[goal]]
 # no start cell is removed; fill is not counted
 figure = "cells_removed"
+max = 0
+
+[[goal]]
+# every start cell keeps its master; the new gates are added, none resized
+figure = "cells_resized"
 max = 0
 
 [[goal]]
