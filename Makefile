@@ -16,6 +16,7 @@ include checks/checks.mk
 include flow/reports.mk
 include tb/tb.mk
 include eco/eco.mk
+include grade/grade.mk
 
 SIGNOFF_CONFIG := signoff/wmsp.toml
 

@@ -72,6 +72,8 @@ OPENROAD := openroad -no_splash -threads 4 -exit
 CHECK_PLACED_DEF ?= $(FLOW_BUILD)/3_place.def
 CHECK_FINAL_DEF ?= $(FLOW_BUILD)/final.def
 CHECK_SPEF ?= $(FLOW_BUILD)/final_core.spef
+CHECK_FUNC_SDC ?= constraints/wmsp_func.sdc
+CHECK_SLEW_SDCS ?=
 
 # Run an OpenROAD check with its settings $(1), script $(2) and name $(3),
 # keep its log and show its own lines
@@ -89,7 +91,7 @@ check-utilization:
 
 check-clock-tree:
 	$(call openroad_check,CLOCK_DEF=$(CHECK_FINAL_DEF) CLOCK_SPEF=$(CHECK_SPEF) \
-	    CLOCK_SDC=constraints/wmsp_func.sdc,clock_tree.tcl,clock-tree)
+	    CLOCK_SDC=$(CHECK_FUNC_SDC),clock_tree.tcl,clock-tree)
 
 check-hold-buffers:
 	$(call openroad_check,HOLD_DEF=$(CHECK_FINAL_DEF),hold_buffers.tcl,hold-buffers)
@@ -102,7 +104,8 @@ check-ir-shift:
 	    IR_OUT=$(CHECK_BUILD)/ir_shift,ir_shift.tcl,ir-shift)
 
 check-clock-slew:
-	@SLEW_DEF=$(CHECK_FINAL_DEF) SLEW_SPEF=$(CHECK_SPEF) checks/clock_slew.sh
+	@$(if $(CHECK_SLEW_SDCS),SLEW_SDCS="$(CHECK_SLEW_SDCS)") SLEW_DEF=$(CHECK_FINAL_DEF) SLEW_SPEF=$(CHECK_SPEF) \
+	    checks/clock_slew.sh
 
 .PHONY: check-utilization-selftest check-clock-tree-selftest check-hold-buffers-selftest \
 	check-shift-groups-selftest check-ir-shift-selftest check-clock-slew-selftest check-signal-layers-selftest
@@ -114,7 +117,7 @@ check-utilization-selftest:
 check-clock-tree-selftest:
 	$(call expect_failure,check-clock-tree,\
 	    CLOCK_FAULT=$(CHECK_CASES)/clock_overload.tcl CLOCK_DEF=$(CHECK_FINAL_DEF) CLOCK_SPEF=$(CHECK_SPEF) \
-	    CLOCK_SDC=constraints/wmsp_func.sdc $(OPENROAD) checks/clock_tree.tcl,\
+	    CLOCK_SDC=$(CHECK_FUNC_SDC) $(OPENROAD) checks/clock_tree.tcl,\
 	    ^clock-tree: MISS skew)
 
 check-hold-buffers-selftest:

@@ -5,15 +5,18 @@
 PLACE_DB ?= $(FLOW_BUILD)/3_place.odb
 SHIFT_SDC ?= constraints/wmsp_shift.sdc
 SET_RC_TCL ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-export PLACE_DB SHIFT_SDC SET_RC_TCL PRE_CTS_TCL PNR_OPTIONS_TCL PRE_GLOBAL_ROUTE_TCL
+EXTRACT_RULES ?=
+SRAM_LIB_DIR ?=
+export PLACE_DB SHIFT_SDC SET_RC_TCL PRE_CTS_TCL PNR_OPTIONS_TCL PRE_GLOBAL_ROUTE_TCL EXTRACT_RULES SRAM_LIB_DIR
 
-BACKEND_TCL = flow/corners.tcl flow/stages.tcl
-TIMING_INPUTS = $(SDC) $(SHIFT_SDC) $(wildcard constraints/*.tcl) $(SET_RC_TCL)
+BACKEND_TCL = flow/corners.tcl flow/liberty.tcl flow/stages.tcl
+TIMING_INPUTS = $(SDC) $(SHIFT_SDC) $(wildcard constraints/*.tcl) $(wildcard $(dir $(SDC))*.tcl) $(SET_RC_TCL)
 CTS_INPUTS = $(PLACE_DB) $(BACKEND_TCL) flow/cts.tcl $(TIMING_INPUTS) $(PRE_CTS_TCL) $(PNR_OPTIONS_TCL)
 GRT_INPUTS = $(FLOW_BUILD)/4_cts.sha256 $(BACKEND_TCL) flow/global_route.tcl \
 	$(TIMING_INPUTS) $(PRE_GLOBAL_ROUTE_TCL)
 ROUTE_INPUTS = $(FLOW_BUILD)/5_1_grt.sha256 $(BACKEND_TCL) flow/route.tcl $(TIMING_INPUTS)
-FINISH_INPUTS = $(FLOW_BUILD)/5_route.sha256 $(BACKEND_TCL) flow/finish.tcl $(TIMING_INPUTS) $(PNR_OPTIONS_TCL)
+FINISH_INPUTS = $(FLOW_BUILD)/5_route.sha256 $(BACKEND_TCL) flow/finish.tcl $(TIMING_INPUTS) $(PNR_OPTIONS_TCL) \
+	$(EXTRACT_RULES)
 GDS_INPUTS = $(FLOW_BUILD)/6_finish.sha256 flow/gds.py flow/fill.py
 
 # Layout that the hand-off views and IR maps are made from, and their folders.
@@ -22,7 +25,8 @@ GDS_INPUTS = $(FLOW_BUILD)/6_finish.sha256 flow/gds.py flow/fill.py
 HANDOFF_LAYOUT ?= $(FLOW_BUILD)
 VIEWS_DIR ?= $(HANDOFF_LAYOUT)/views
 VIEWS_INPUTS = $(HANDOFF_LAYOUT)/6_finish.sha256 $(HANDOFF_LAYOUT)/7_gds.sha256 $(BACKEND_TCL) \
-	flow/views.tcl flow/mode_sdc.tcl $(wildcard constraints/*.sdc) $(wildcard constraints/*.tcl)
+	flow/views.tcl flow/mode_sdc.tcl $(wildcard constraints/*.sdc) $(wildcard constraints/*.tcl) \
+	$(wildcard $(dir $(SDC))*.sdc $(dir $(SDC))*.tcl)
 
 .PHONY: cts grt route finish gds views layout-picture ir-maps
 

@@ -1,12 +1,6 @@
-# Kit views
+# Physical and slow corner views
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram_masters {
-  RM_IHPSG13_1P_512x64_c2_bm_bist
-  RM_IHPSG13_1P_512x16_c2_bm_bist
-  RM_IHPSG13_2P_512x32_c2_bm_bist
-  RM_IHPSG13_2P_256x32_c2_bm_bist
-}
+source [file join [file dirname [info script]] liberty.tcl]
 
 # Read the physical views that sign-off reads: the open flow's IHP platform
 # for the technology, cells, pads and bond pad, and the kit for the SRAMs it
@@ -26,8 +20,6 @@ foreach master $sram_masters {
 }
 
 # Read the slow corner timing views
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach master $sram_masters {
-  read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+foreach lib $slow_libs {
+  read_liberty $lib
 }

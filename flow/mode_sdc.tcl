@@ -13,6 +13,12 @@ set ::clock_tree_built 1
 # Write the mode's constraints flat
 # Each mode has a session of its own, so that no constraint of another mode
 # reaches the file.
-read_sdc constraints/wmsp_$mode.sdc
+# The functional modes come from the folder of the layout's own constraints,
+# which differ between speed grades.
+set sdc constraints/wmsp_$mode.sdc
+if {$mode in {func mbist}} {
+  set sdc [file join [file dirname $::env(SDC)] wmsp_$mode.sdc]
+}
+read_sdc $sdc
 write_sdc $views_dir/wmsp_chip_$mode.sdc
 puts "views: wrote $views_dir/wmsp_chip_$mode.sdc"

@@ -7,7 +7,7 @@ source $flow_dir/scan.tcl
 source $flow_dir/stages.tcl
 read_db $build_dir/2_pdn.odb
 read_sdc $::env(SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(PLACE_RC_TCL)
 
 # Keep pads, clock gates and probe cells out of repair
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp}

@@ -40,3 +40,26 @@ UNIT_NETLIST ?= $(SYNTH_DIR)/wmsp_chip.v
 unit-cells:
 	@mkdir -p $(REPORT_BUILD)
 	@python3 flow/unit_cells.py $(UNIT_NETLIST) | tee $(REPORT_BUILD)/unit_cells.txt; exit $${PIPESTATUS[0]}
+
+# Slack that each layout stage predicted at sign-off's ten worst setup and
+# ten worst hold endpoints of the functional mode, beside sign-off's own, and
+# a miss where the routed stage differs from sign-off by over the bound
+STAGE_PATHS_FLOW ?= $(FLOW_BUILD)
+STAGE_PATHS_SIGNOFF ?= build/signoff/wmsp/timing/func
+STAGE_PATHS_BOUND_NS ?= 0.05
+STAGE_PATHS_DIR = $(STAGE_PATHS_FLOW)/stage_paths
+.PHONY: stage-paths
+stage-paths:
+	@mkdir -p $(STAGE_PATHS_DIR)
+	@python3 flow/stage_paths.py endpoints $(STAGE_PATHS_SIGNOFF)/slow_1p08V_125C/sta.tsv \
+	    $(STAGE_PATHS_SIGNOFF)/fast_1p32V_m40C/sta.tsv $(STAGE_PATHS_DIR)/endpoints.tsv
+	@for stage in place cts grt route; do \
+	    echo "stage-paths: $$stage stage, log in $(STAGE_PATHS_DIR)/$$stage.log"; \
+	    STAGE_PATHS_FLOW=$(STAGE_PATHS_FLOW) STAGE_PATHS_STAGE=$$stage \
+	        STAGE_PATHS_ENDPOINTS=$(STAGE_PATHS_DIR)/endpoints.tsv STAGE_PATHS_OUT=$(STAGE_PATHS_DIR)/$$stage.tsv \
+	        $(PNR) flow/stage_paths.tcl > $(STAGE_PATHS_DIR)/$$stage.log 2>&1 || \
+	        { tail -n 10 $(STAGE_PATHS_DIR)/$$stage.log; exit 1; }; \
+	done
+	@python3 flow/stage_paths.py compare $(STAGE_PATHS_DIR)/endpoints.tsv \
+	    $(foreach stage,place cts grt route,$(STAGE_PATHS_DIR)/$(stage).tsv) $(STAGE_PATHS_BOUND_NS) | \
+	    tee $(STAGE_PATHS_DIR)/stage_paths.txt; exit $${PIPESTATUS[0]}

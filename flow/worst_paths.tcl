@@ -26,7 +26,11 @@ read_def $layout
 set ::clock_tree_built 1
 foreach mode $modes {
   puts "worst-paths: reading the $mode constraints"
-  read_sdc -mode $mode $here/../constraints/wmsp_$mode.sdc
+  set sdc $here/../constraints/wmsp_$mode.sdc
+  if {$mode in {func mbist} && [info exists ::env(SDC)]} {
+    set sdc [file join [file dirname $::env(SDC)] wmsp_$mode.sdc]
+  }
+  read_sdc -mode $mode $sdc
 }
 
 # Give every mode a scene with the routed parasitics

@@ -1,0 +1,13 @@
+# Functional mode of the 125 MHz grade
+
+source [file join [file dirname [info script]] wmsp_functional.tcl]
+
+# Hold the output FIFO read clock on link_clk
+# The BIST controller switches u_ofifo port B to the core clock only while
+# BIST runs, which is the mbist mode.
+set_case_analysis 0 [get_pins u_core.u_ofifo_clk_mux.u_cell/S]
+
+# Limit the slew on every clock path
+# The clock pad cells alone give about 0.21 ns at their core pin at the slow
+# corner, so the limit is set above that.
+set_max_transition 0.25 -clock_path [all_clocks]
