@@ -15,8 +15,8 @@ CTS_INPUTS = $(PLACE_DB) $(BACKEND_TCL) flow/cts.tcl $(TIMING_INPUTS) $(PRE_CTS_
 GRT_INPUTS = $(FLOW_BUILD)/4_cts.sha256 $(BACKEND_TCL) flow/global_route.tcl \
 	$(TIMING_INPUTS) $(PRE_GLOBAL_ROUTE_TCL)
 ROUTE_INPUTS = $(FLOW_BUILD)/5_1_grt.sha256 $(BACKEND_TCL) flow/route.tcl $(TIMING_INPUTS)
-FINISH_INPUTS = $(FLOW_BUILD)/5_route.sha256 $(BACKEND_TCL) flow/finish.tcl $(TIMING_INPUTS) $(PNR_OPTIONS_TCL) \
-	$(EXTRACT_RULES)
+FINISH_INPUTS = $(FLOW_BUILD)/5_route.sha256 $(BACKEND_TCL) flow/finish.tcl flow/extract.tcl $(TIMING_INPUTS) \
+	$(PNR_OPTIONS_TCL) $(EXTRACT_RULES)
 GDS_INPUTS = $(FLOW_BUILD)/6_finish.sha256 flow/gds.py flow/fill.py
 
 # Layout that the hand-off views and IR maps are made from, and their folders.

@@ -4,6 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $::env(FLOW_BUILD)
 source $flow_dir/corners.tcl
 source $flow_dir/stages.tcl
+source $flow_dir/extract.tcl
 read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
 load_func_scenes

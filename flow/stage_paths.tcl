@@ -6,6 +6,7 @@ set stage $::env(STAGE_PATHS_STAGE)
 set out_path $::env(STAGE_PATHS_OUT)
 source $flow_dir/corners.tcl
 source $flow_dir/stages.tcl
+source $flow_dir/extract.tcl
 
 # Read the stage's database and time it as the stage did
 set databases {place 3_place.odb cts 4_cts.odb grt 5_1_grt.odb route final.odb}
