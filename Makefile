@@ -46,8 +46,8 @@ model-check:
 	python3 model/gen_cases.py --check
 
 # Landing checks
-ci: model-check bench eco-bench eco-bench-selftest test-mode test-mode-selftest place gates gates-selftest \
-	check-floorplan equiv-placed early
+ci: model-check bench eco-bench eco-bench-selftest grade-bench stage-paths-selftest test-mode test-mode-selftest \
+	place gates gates-selftest check-floorplan equiv-placed early
 
 # Fail on a constraint that matches nothing, an unconstrained endpoint,
 # an illegal macro or a supply pin off the grid

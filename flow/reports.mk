@@ -63,3 +63,12 @@ stage-paths:
 	@python3 flow/stage_paths.py compare $(STAGE_PATHS_DIR)/endpoints.tsv \
 	    $(foreach stage,place cts grt route,$(STAGE_PATHS_DIR)/$(stage).tsv) $(STAGE_PATHS_BOUND_NS) | \
 	    tee $(STAGE_PATHS_DIR)/stage_paths.txt; exit $${PIPESTATUS[0]}
+
+# See the comparison fail on a routed table that is 0.1 ns off sign-off
+STAGE_PATHS_CASE = tests/cases/checks/stage_paths
+.PHONY: stage-paths-selftest
+stage-paths-selftest:
+	$(call expect_failure,stage-paths,\
+	    python3 flow/stage_paths.py compare $(STAGE_PATHS_CASE)/endpoints.tsv \
+	    $(foreach stage,place cts grt route_off,$(STAGE_PATHS_CASE)/$(stage).tsv) $(STAGE_PATHS_BOUND_NS),\
+	    ^stage-paths: FAIL)
