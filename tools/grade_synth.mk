@@ -11,8 +11,8 @@ grade-synth: $(GRADE_SYNTH_DIR)/wmsp_chip.v
 # Renew the stamp only when LANES or the content of an input changes
 $(GRADE_SYNTH_DIR)/inputs.sha256: grade-synth-inputs $(ECO_SRC)/design.json
 	@mkdir -p $(@D)
-	@{ echo "LANES $(LANES)"; sha256sum $(GRADE_SYNTH_INPUTS) $$(sed -e 's@//.*@@' $(ECO_SRC)/wmsp.f); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo "LANES $(LANES)"; sha256sum $(GRADE_SYNTH_INPUTS) $$(sed -e 's@//.*@@' $(ECO_SRC)/wmsp.f); } > $@.$$$$; \
+	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(GRADE_SYNTH_DIR)/wmsp_chip.v: $(GRADE_SYNTH_DIR)/inputs.sha256
 	@echo "synth: 125 MHz grade, LANES=$(LANES), log in $(GRADE_SYNTH_DIR)/synth.log"
