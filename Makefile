@@ -26,6 +26,7 @@ help:
 	@echo "make lint | synth | equiv | floorplan | pdn | place | check-floorplan"
 	@echo "make bench | early | ci | signoff"
 	@echo "make eco-src | eco-synth | eco | eco-signoff | eco-bench"
+	@echo "make grade-src | grade-synth | grade | grade-signoff | grade-bench"
 
 # Run the sign-off command's lock, design, bench, coverage and mutant checks
 bench:
@@ -73,14 +74,26 @@ gates-selftest: $(FLOW_BUILD)/3_place.odb
 	    grep '^gates: FAIL' $(GATES_DIR)/selftest/func.log; echo "gates-selftest: PASS, the bad input failed"; \
 	fi
 
-# Rebuild every result from the RTL to the GDS, run the whole sign-off, then
-# the project's own checks and the IR maps on the same layout. Then make the
-# revision 1.1 ECO on that layout, with its sign-off, checks and maps. The
-# ECO's timing round reads release 1.0's sign-off parasitics, so it follows
-# that run, and runs even where release 1.0 has failed a check.
-signoff: gds views
-	@status=0; $(MAKE) -k signoff-run checks ir-maps || status=1; \
-	    $(MAKE) eco-signoff || status=1; exit $$status
+# Rebuild every result from the RTL to the GDS, then run two parts side by
+# side. The first is release 1.0's whole sign-off, the project's own checks
+# and the IR maps on that layout, and then the revision 1.1 ECO on it with
+# its sign-off, checks and maps; the ECO's timing round reads release 1.0's
+# sign-off parasitics, so it follows that run, and runs even where release
+# 1.0 has failed a check. The second is the 125 MHz grade's layout, sign-off,
+# checks, maps and stage comparison, whose log is printed when it ends.
+signoff: gds views eco-src
+	@status=0; $(MAKE) -j2 -k signoff-release signoff-grade || status=1; exit $$status
+
+.PHONY: signoff-release signoff-grade
+signoff-release:
+	@status=0; $(MAKE) -j1 -k signoff-run checks ir-maps || status=1; \
+	    $(MAKE) -j1 eco-signoff || status=1; exit $$status
+
+signoff-grade:
+	@mkdir -p $(GRADE_BUILD)
+	@echo "grade: layout, sign-off and checks of the 125 MHz grade, log in $(GRADE_BUILD)/signoff.log"
+	@$(MAKE) -j1 grade-signoff > $(GRADE_BUILD)/signoff.log 2>&1; status=$$?; \
+	    cat $(GRADE_BUILD)/signoff.log; exit $$status
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -D synth=$(SYNTH_DIR) --out build/signoff/wmsp $(SIGNOFF_FLAGS)

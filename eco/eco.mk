@@ -18,10 +18,12 @@ include tools/eco_synth.mk
 eco-src: $(ECO_SRC)/design.json
 
 # Renew the stamp only when the content of an input changes
+# The release and grade parts of make signoff both read this stamp at once,
+# so each writes its own temporary file.
 $(ECO_BUILD)/src.sha256: eco-inputs
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_COPY_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(ECO_COPY_INPUTS) > $@.$$$$; \
+	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # Copy the RTL and bench, apply every patch, and write the copy's file list
 # and design description with the paths of the copy

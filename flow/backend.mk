@@ -2,7 +2,10 @@
 
 -include tools/hooks.mk
 
-PLACE_DB ?= $(FLOW_BUILD)/3_place.odb
+# Set, not defaulted: a sub-make for another layout folder inherits the
+# exported value of its parent, which would clock that folder's placement
+# from the parent's.
+PLACE_DB = $(FLOW_BUILD)/3_place.odb
 SHIFT_SDC ?= constraints/wmsp_shift.sdc
 SET_RC_TCL ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 EXTRACT_RULES ?=
