@@ -15,7 +15,7 @@ run  commit   LANES stage     WNS (ns) TNS (ns) hold(ns) overflow DRC   area    
 P1   (note)   2     placement -0.822   -601.5   -0.655   --       --    0.90 mm2, 54.5%       chain 0 at 35.5%, see scan-balance.rst
 P2   9c1ab36  2     placement -0.752   -437.9   -0.663   --       --    0.90 mm2, 54%         chain 0 at 32.2%
 P3   b14a812  2     placement -0.653   -458.6   -0.647   --       --    0.90 mm2, 54%         chains at 25% each, scan-balance.rst
-T1-7 various  2, 1  placement see placement-timing.rst                                        labeler lane chain rebuilt
+T1-7 various  2, 1  placement --       --       --       --       --    --                    placement-timing.rst, labeler lane chain rebuilt
 P4   5953c81  2     placement +0.377   0.000    -0.642   --       --    0.905 mm2, 54.2%      read the stale LANES 2 netlist
 P5   5953c81  1     placement -0.006   -0.006   -0.680   --       --    0.893 mm2, 54.2%      lanes.rst
 B1   6056109  1     route     +0.673   0.000    +0.023   0        0     0.922 mm2, 54.9%      backend-lanes1-route.rst
@@ -30,6 +30,9 @@ E1   72a5cde  1     ECO       +0.244   0.000    +0.063   0        0     0.923 mm
 E2   48e659a  1     ECO       +0.244   0.000    +0.063   0        0     0.923 mm2, 55%         eco-rev11.rst, partial sign-off, all passed
 R2   244bfa2  1     release   +0.244   0.000    +0.063   0        0     0.923 mm2, 55%         eco-rev11.rst, PASS both, ECO part in a second start
 R3   b6c690e  1     release   +0.244   0.000    +0.063   0        0     0.923 mm2, 55%         eco-rev11.rst, SIGNOFF PASS both, release 1.1
+G1   369216a  1     grade     +0.253   0.000    -0.712   --       0     0.934 mm2, 55%         grade125.rst, SPEF in the corner scenes; sign-off slack +0.230/+0.035
+G4   efcde66  1     grade     +0.237   0.000    +0.042   --       0     --                    grade125.rst, tree on release 1.0's placement, 3 checks failed
+G5   05a3b26  1     grade     +0.230   0.000    +0.035   --       0     0.934 mm2, 55%         grade125.rst, SIGNOFF PASS, 125 MHz grade
 ==== ======== ===== ========= ======== ======== ======== ======== ===== ===================== ==============================
 
 Commands of a placement run, from the project's root (build/ is a link to a

@@ -145,6 +145,36 @@ table above::
    * - .. image:: ir_rev11_shift_VDD.png
      - .. image:: ir_rev11_shift_VSS.png
 
+125 MHz grade
+-------------
+
+The grade's layout G5 (commit 05a3b26) has its own placement and tree in the
+same grid and feed points. At 125 MHz the functional workload takes
+63.15 mW by sign-off's power check, 3.24 mW more than the 118 MHz layouts.
+Sign-off's ir check read::
+
+   drop/VDD  0.3605 % (at most 1.6), 4.33 mV at u_core.u_calib.queue[132]$_DFFE_PN0P_ (1873.97, 1523.83)
+   drop/VSS  0.31933 % (at most 1.6), 3.83 mV at clkbuf_2_1_0__00759_ (1794.96, 1376.31)
+
+The shift check read VDD 3.68 mV and VSS 3.06 mV at its power, 0.38% at
+1.25 times it, so the functional workload is again the worse mode.
+``make grade-ir-maps`` drew the maps::
+
+   ir-maps: func VDD worst drop 4.33 mV (0.361% of 1.2 V)
+   ir-maps: shift VDD worst drop 3.64 mV (0.303% of 1.2 V)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Functional, VDD
+     - Functional, VSS
+   * - .. image:: ir_g125_func_VDD.png
+     - .. image:: ir_g125_func_VSS.png
+   * - Shift, VDD
+     - Shift, VSS
+   * - .. image:: ir_g125_shift_VDD.png
+     - .. image:: ir_g125_shift_VSS.png
+
 Changes to the shift check
 --------------------------
 
