@@ -6,9 +6,60 @@ from external ADCs, turns every crossing into an 8-bit void fraction, labels
 connected bubbles in three dimensions and sends the void-fraction stream and one
 record for every closed bubble to a host. It is built in IHP SG13G2 as one flat
 level (`wmsp_chip`) with a 72-pad ring, 13 SRAM macros and a 118 MHz core clock,
-with full scan in four staggered shift groups and memory BIST.
+with full scan in four staggered shift groups and memory BIST. A 125 MHz speed
+grade of the same chip is laid out in the same outline and pad ring.
 
 ![Routed layout of release 1.0, which revision 1.1 keeps](runs/routed.png)
+
+![Routed layout of the 125 MHz grade, run G5](runs/routed_g125.png)
+
+## 125 MHz grade (release 1.2, in preparation)
+
+The 125 MHz speed grade is revision 1.1's function laid out again with
+`core_clk` at 8.0 ns, in release 1.0's outline, pad ring and pin order, so
+it drops into the same board and reads `REVISION` 0x0101. Only the layout
+differs ([grade/](grade/README.rst)). Its stages time the design with the
+timing views that sign-off reads and with wire values derived from
+sign-off's extraction rules, and extract after routing as sign-off does
+(design plan, section *125 MHz grade*).
+
+The grade's layout G5 (commit 05a3b26) ended **SIGNOFF PASS** with 30
+checks, and every project check passed on it
+([runs/grade125.rst](runs/grade125.rst), [runs/signoff-G5.txt](runs/signoff-G5.txt)).
+Release 1.2 is not made yet: its release run, one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout over release 1.0, revision
+1.1 and the grade, is still to be run, so no commit is named release 1.2.
+
+| target | specification | measured | commit, run |
+| --- | --- | --- | --- |
+| sign-off of the grade | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks (run with --record, not --release) | 05a3b26, G5 |
+| setup, every mode, slow corner, 5% OCV | slack >= 0 at 8.0 ns | +0.230 ns func and mbist (SRAM read to capture flop), +1.351 ns shift and capture | 05a3b26, G5 |
+| hold, every mode, every corner | slack >= 0 | +0.035 ns (fast corner) | 05a3b26, G5 |
+| flow against sign-off, ten worst setup and ten worst hold endpoints | within 0.05 ns after detailed routing | within 0.029 ns (setup within 0.012 ns) | 05a3b26, G5 (grade-stage-paths) |
+| pins and outline | release 1.0's ports, pins, pin order and outline | unchanged (frozen check against release 1.0's final DEF) | 05a3b26, G5 (frozen) |
+| die outline | at most 8,803,700 um2 | 2966.88 x 2967.30 um, 8,803,623 um2 | 05a3b26, G5 (goals) |
+| frame time, dense 10 kHz workload | <= 11,800 cycles | 4,473 cycles at 8.0 ns | 05a3b26, G5 (bench) |
+| cell instances | about 43,000 (plan, corrected); ceiling 60,000 | 42,499 synthesized | 05a3b26, G5 (size) |
+| utilization | 53% at RTL freeze | 54.4% placed, 55.2% routed | 05a3b26, G5, check-utilization |
+| core_clk insertion from the pad, slow | <= 3.5 ns | 2.674 ns | 05a3b26, G5, check-clock-tree |
+| core_clk skew, slow | <= 0.6 ns | 0.122 ns; SRAM to its capture flops at most 0.068 ns | 05a3b26, G5, check-clock-tree |
+| clock-path transition, every mode and corner | <= 0.25 ns | pass, 0.216 ns worst (spi_sclk pad, slow) | 05a3b26, G5, check-clock-slew |
+| functional power at 125 MHz | reported | 63.15 mW | 05a3b26, G5 (power) |
+| static IR drop, functional workload | <= 1.6% at its own power | 0.36% (VDD 4.33 mV), VSS 0.32% | 05a3b26, G5 (ir) |
+| static IR drop, random-fill shift | <= 2% at 1.25 times its power | 0.38% | 05a3b26, G5, check-ir-shift |
+| hold buffers | < 10% of cell area | 1.86% | 05a3b26, G5, check-hold-buffers |
+| shift group balance | no group over 30% | 24.1% to 25.9% | 05a3b26, G5, check-shift-groups |
+| scan and BIST on the final netlist | every chain, BIST pass | 4 chains of 2035/2037/2108/1959 shift, BIST pass, reset pass on RTL and netlist | 05a3b26, G5, check-scan, check-bist, check-xprop |
+| test-mode capture on the final netlist | one capture edge per group | one capture edge per group, 8,139 flops captured once | 05a3b26, G5, check-scan-capture |
+| RTL check | every register paired | 7 of 7 items pass; 33 of 27,848 compare points rest on 20,000 random cycles, the rest proved | 05a3b26, G5 (rtl) |
+| coverage | 90% lines and branches | 99.25% lines, 97.64% branches | 05a3b26, G5 |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 14 of 20 | 05a3b26, G5 |
+
+The worst setup paths at 8.0 ns are the label maps' SRAM reads, where the
+macro's own clock to data takes 6.96 ns at the slow corner. The ADC FIFO's
+read-side path, release 1.0's limiter at +0.244 ns, reads +1.279 ns in the
+grade, because the grade's stages sized it against sign-off's views and
+wire values. The IR maps of the grade are `runs/ir_g125_*.png`.
 
 ## Release 1.1
 
@@ -133,12 +184,20 @@ test, written in its commit.
 
 ## Open items
 
-- The functional setup margin is 0.244 ns at the slow corner (2.9% of the
-  period), on a logic path of the ADC FIFO's read side, in both revisions.
-  The release stages' own timing read 0.505 ns there; the ECO's timing
-  round, with sign-off's parasitics and Liberty, reads what sign-off reads.
-  The release stages still time with the platform's RC and the kit's newer
-  cell Liberty, so a new layout would meet the same gap.
+- Release 1.2 is not made: the release run over release 1.0, revision 1.1
+  and the 125 MHz grade from a clean checkout has not been run. The grade's
+  own sign-off (G5) was made with `--record`, not `--release`.
+- The 118 MHz releases keep a functional setup margin of 0.244 ns at the
+  slow corner (2.9% of the period), on a logic path of the ADC FIFO's read
+  side, and their stages keep the platform's wire values and the kit's
+  newer cell views, so that release 1.0 rebuilds with R1's checksums. The
+  grade's stages time as sign-off does.
+- The grade's margins are +0.230 ns setup (SRAM reads of the label maps,
+  2.9% of the period) and +0.035 ns hold at the fast corner (SRAM inputs).
+  Clocking the SRAMs earlier was not tried.
+- After routing, the flow reads 0.027 to 0.029 ns more hold slack than
+  sign-off on three BIST hold endpoints of the grade; the cause was not
+  traced.
 - The ECO script serves combinational changes on existing registers only;
   the layout has no spare cells, so every ECO changes the base layers
   ([doc/integration.rst](doc/integration.rst), Revisions and ECOs).
@@ -165,8 +224,10 @@ default) and the open flow's IHP platform views from `$FLOW_HOME`
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks: scene check, bench with coverage and mutants (every run holds the held-output assertion), revision 1.1's lock, design and bench checks on the patched copy and the selftest of its revision check, the test-mode bench and its selftest, synthesis, placement, placement gates, floorplan check, equivalence of the placed netlist, early sign-off |
-| `make signoff` | rebuilds from the RTL to the GDS, writes the hand-off views, runs the whole sign-off, the project checks and the IR maps, then the same for the revision 1.1 ECO (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make ci` | the landing checks: scene check, bench with coverage and mutants (every run holds the held-output assertion), revision 1.1's lock, design and bench checks on the patched copy and the selftest of its revision check, the 125 MHz grade's lock, design and bench checks and the selftest of the stage comparison, the test-mode bench and its selftest, synthesis, placement, placement gates, floorplan check, equivalence of the placed netlist, early sign-off |
+| `make signoff` | rebuilds release 1.0 from the RTL to the GDS and its hand-off views, then runs two parts side by side: release 1.0's whole sign-off, project checks and IR maps followed by the same for the revision 1.1 ECO, and the 125 MHz grade's layout, views, sign-off, checks, maps and stage comparison (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make grade` | the 125 MHz grade from the copy's synthesis at 8.0 ns to its GDS, in `build/g125` ([grade/README.rst](grade/README.rst)) |
+| `make grade-signoff` | the grade's views, its sign-off (`signoff/wmsp_125.toml`), the project checks on its layout, its IR maps and the stage comparison against sign-off (`make grade-stage-paths`) |
 | `make eco` | the revision 1.1 ECO on the release 1.0 layout in `build/flow`, into `build/eco/flow` ([eco/README.rst](eco/README.rst)) |
 | `make eco-signoff` | the ECO's GDS and views, its sign-off (`signoff/wmsp_rev11.toml`), the project checks on its layout, the chain map comparison, the flow against sign-off slack and its IR maps |
 | `make bench` | sign-off's lock, design, bench, coverage and mutant checks |
@@ -191,13 +252,14 @@ its inputs changes.
 | --- | --- |
 | `rtl/` | SystemVerilog of release 1.0, one module per file, frozen; `rtl/wmsp.f` lists them in order |
 | `eco/` | revision 1.1: the RTL and bench patches, the copy's design description and the ECO's make rules |
-| `tb/` | the chip testbench, twelve runs, and the test-mode bench |
+| `grade/` | the 125 MHz grade: its design description and make rules |
+| `tb/` | the chip testbench, twelve runs, and the test-mode bench, frozen |
 | `model/` | the reference model and the scene generator of `tests/cases/` |
 | `tests/` | scenes and expectations (`cases/`), unit checks (`unit/`), mutant equivalence runs (`equiv/`) |
-| `constraints/` | one SDC for each mode: func, mbist, shift, capture |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS and hand-off views; the ECO scripts (`eco*.tcl`, `eco_wires.py`, `eco_paths.py`) |
+| `constraints/` | one SDC for each mode: func, mbist, shift, capture; the grade's func and mbist at 8.0 ns in `grade125/` |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS and hand-off views; the ECO scripts (`eco*.tcl`, `eco_wires.py`, `eco_paths.py`); the timing views of each corner (`liberty.tcl`), the grade's wire values (`rc_rules.py`, `grade_rc.tcl`), sign-off's extraction (`extract.tcl`) and the stage comparison (`stage_paths.*`) |
 | `checks/` | the project's own checks beside sign-off |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configurations of release 1.0 (`wmsp.toml`) and revision 1.1 (`wmsp_rev11.toml`), their shared settings (`chip.toml`), the specification's limits and the open items |
+| `signoff/` | sign-off configurations of release 1.0 (`wmsp.toml`), revision 1.1 (`wmsp_rev11.toml`) and the 125 MHz grade (`wmsp_125.toml`), their shared settings (`chip.toml`), the modes at 118 MHz (`modes.toml`) and at 125 MHz (`modes_125.toml`), and the specification's limits |
 | `doc/` | the plan, the interface, the labeling specification, the review table and the integration notes for board and test |
 | `runs/` | the table of runs and a record of each run that decided something |
