@@ -33,6 +33,7 @@ R3   b6c690e  1     release   +0.244   0.000    +0.063   0        0     0.923 mm
 G1   369216a  1     grade     +0.253   0.000    -0.712   --       0     0.934 mm2, 55%         grade125.rst, SPEF in the corner scenes; sign-off slack +0.230/+0.035
 G4   efcde66  1     grade     +0.237   0.000    +0.042   --       0     --                    grade125.rst, tree on release 1.0's placement, 3 checks failed
 G5   05a3b26  1     grade     +0.230   0.000    +0.035   --       0     0.934 mm2, 55%         grade125.rst, SIGNOFF PASS, 125 MHz grade
+R4   c7a6a97  1     release   +0.230   0.000    +0.035   --       0     0.934 mm2, 55%         grade125.rst, SIGNOFF PASS all three, release 1.2
 ==== ======== ===== ========= ======== ======== ======== ======== ===== ===================== ==============================
 
 Commands of a placement run, from the project's root (build/ is a link to a

@@ -193,3 +193,22 @@ IR drop, random-fill shift    VDD 3.68 mV (0.31%), VSS 3.06 mV (0.26%)
 ============================  ===============================================
 
 The IR maps of both modes are ``ir_g125_*.png`` in this folder.
+
+Release run R4
+--------------
+
+Release run R4 was one ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of commit c7a6a97 with ``build/`` linked to an empty folder. It
+rebuilt release 1.0 with R1's netlist and final DEF checksums and wrote its
+views, then ran release 1.0 with the revision 1.1 ECO in one part and the
+grade in another, side by side. The grade's layout came out with G5's final
+DEF checksum, and its configuration ended at the release bars::
+
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS wmsp_125: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures, project checks, views, IR maps and stage comparison were those
+of G5 above; the views step read the first ``link_clk`` to ``out_data[0]``
+entries as 6.71 ns slow, 4.13 ns typical and 2.83 ns fast. The excerpt of
+all three configurations is in `signoff-R4.txt <signoff-R4.txt>`_.

@@ -13,7 +13,7 @@ grade of the same chip is laid out in the same outline and pad ring.
 
 ![Routed layout of the 125 MHz grade, run G5](runs/routed_g125.png)
 
-## 125 MHz grade (release 1.2, in preparation)
+## Release 1.2 and the 125 MHz grade
 
 The 125 MHz speed grade is revision 1.1's function laid out again with
 `core_clk` at 8.0 ns, in release 1.0's outline, pad ring and pin order, so
@@ -21,39 +21,48 @@ it drops into the same board and reads `REVISION` 0x0101. Only the layout
 differs ([grade/](grade/README.rst)). Its stages time the design with the
 timing views that sign-off reads and with wire values derived from
 sign-off's extraction rules, and extract after routing as sign-off does
-(design plan, section *125 MHz grade*).
+(design plan, section *125 MHz grade*). Release 1.2 holds all three
+configurations: release 1.0 and revision 1.1 at 118 MHz and the 125 MHz
+grade.
 
-The grade's layout G5 (commit 05a3b26) ended **SIGNOFF PASS** with 30
-checks, and every project check passed on it
-([runs/grade125.rst](runs/grade125.rst), [runs/signoff-G5.txt](runs/signoff-G5.txt)).
-Release 1.2 is not made yet: its release run, one `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout over release 1.0, revision
-1.1 and the grade, is still to be run, so no commit is named release 1.2.
+Release 1.2 is commit c7a6a97, signed off by release run R4: one
+uninterrupted `make signoff SIGNOFF_FLAGS=--release` in a clean clone with
+`build/` linked to an empty folder ([runs/signoff-R4.txt](runs/signoff-R4.txt)).
+It rebuilt release 1.0 with R1's netlist and final DEF checksums, and
+release 1.0's configuration ended **SIGNOFF PASS** with 30 checks and its
+record of 17 figures. Revision 1.1's ECO layout ended **SIGNOFF PASS** at
+the release bars with 31 checks, its frozen start and its 7 goals,
+`cells_resized` at most 0 now among them. The grade's layout, the same as run G5's, ended
+**SIGNOFF PASS** at the release bars with 31 checks and its record of 17
+figures. Every project check passed on all three layouts, and make wrote
+the hand-off views and IR maps of each. The grade's runs are in
+[runs/grade125.rst](runs/grade125.rst).
 
 | target | specification | measured | commit, run |
 | --- | --- | --- | --- |
-| sign-off of the grade | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks (run with --record, not --release) | 05a3b26, G5 |
-| setup, every mode, slow corner, 5% OCV | slack >= 0 at 8.0 ns | +0.230 ns func and mbist (SRAM read to capture flop), +1.351 ns shift and capture | 05a3b26, G5 |
-| hold, every mode, every corner | slack >= 0 | +0.035 ns (fast corner) | 05a3b26, G5 |
-| flow against sign-off, ten worst setup and ten worst hold endpoints | within 0.05 ns after detailed routing | within 0.029 ns (setup within 0.012 ns) | 05a3b26, G5 (grade-stage-paths) |
-| pins and outline | release 1.0's ports, pins, pin order and outline | unchanged (frozen check against release 1.0's final DEF) | 05a3b26, G5 (frozen) |
-| die outline | at most 8,803,700 um2 | 2966.88 x 2967.30 um, 8,803,623 um2 | 05a3b26, G5 (goals) |
-| frame time, dense 10 kHz workload | <= 11,800 cycles | 4,473 cycles at 8.0 ns | 05a3b26, G5 (bench) |
-| cell instances | about 43,000 (plan, corrected); ceiling 60,000 | 42,499 synthesized | 05a3b26, G5 (size) |
-| utilization | 53% at RTL freeze | 54.4% placed, 55.2% routed | 05a3b26, G5, check-utilization |
-| core_clk insertion from the pad, slow | <= 3.5 ns | 2.674 ns | 05a3b26, G5, check-clock-tree |
-| core_clk skew, slow | <= 0.6 ns | 0.122 ns; SRAM to its capture flops at most 0.068 ns | 05a3b26, G5, check-clock-tree |
-| clock-path transition, every mode and corner | <= 0.25 ns | pass, 0.216 ns worst (spi_sclk pad, slow) | 05a3b26, G5, check-clock-slew |
-| functional power at 125 MHz | reported | 63.15 mW | 05a3b26, G5 (power) |
-| static IR drop, functional workload | <= 1.6% at its own power | 0.36% (VDD 4.33 mV), VSS 0.32% | 05a3b26, G5 (ir) |
-| static IR drop, random-fill shift | <= 2% at 1.25 times its power | 0.38% | 05a3b26, G5, check-ir-shift |
-| hold buffers | < 10% of cell area | 1.86% | 05a3b26, G5, check-hold-buffers |
-| shift group balance | no group over 30% | 24.1% to 25.9% | 05a3b26, G5, check-shift-groups |
-| scan and BIST on the final netlist | every chain, BIST pass | 4 chains of 2035/2037/2108/1959 shift, BIST pass, reset pass on RTL and netlist | 05a3b26, G5, check-scan, check-bist, check-xprop |
-| test-mode capture on the final netlist | one capture edge per group | one capture edge per group, 8,139 flops captured once | 05a3b26, G5, check-scan-capture |
-| RTL check | every register paired | 7 of 7 items pass; 33 of 27,848 compare points rest on 20,000 random cycles, the rest proved | 05a3b26, G5 (rtl) |
-| coverage | 90% lines and branches | 99.25% lines, 97.64% branches | 05a3b26, G5 |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 14 of 20 | 05a3b26, G5 |
+| sign-off at release | SIGNOFF PASS with --release, all three configurations | release 1.0: SIGNOFF PASS, 30 checks, record 17 of 17; revision 1.1: SIGNOFF PASS, 31 checks, goals 7 of 7; 125 MHz grade: SIGNOFF PASS, 31 checks, record 17 of 17 | c7a6a97, R4 |
+| earlier sign-off of the grade | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with --record | 05a3b26, G5 |
+| setup, every mode, slow corner, 5% OCV | slack >= 0 at 8.0 ns | +0.230 ns func and mbist (SRAM read to capture flop), +1.351 ns shift and capture | c7a6a97, R4 |
+| hold, every mode, every corner | slack >= 0 | +0.035 ns (fast corner) | c7a6a97, R4 |
+| flow against sign-off, ten worst setup and ten worst hold endpoints | within 0.05 ns after detailed routing | within 0.029 ns (setup within 0.012 ns) | c7a6a97, R4 (grade-stage-paths); 05a3b26, G5 |
+| pins and outline | release 1.0's ports, pins, pin order and outline | unchanged (frozen check against release 1.0's final DEF) | c7a6a97, R4 (frozen) |
+| die outline | at most 8,803,700 um2 | 2966.88 x 2967.30 um, 8,803,623 um2 | c7a6a97, R4 (goals) |
+| frame time, dense 10 kHz workload | <= 11,800 cycles | 4,473 cycles at 8.0 ns | c7a6a97, R4 (bench) |
+| cell instances | about 43,000 (plan, corrected); ceiling 60,000 | 42,499 synthesized | c7a6a97, R4 (size) |
+| utilization | 53% at RTL freeze | 54.4% placed, 55.2% routed | c7a6a97, R4, check-utilization |
+| core_clk insertion from the pad, slow | <= 3.5 ns | 2.674 ns | c7a6a97, R4, check-clock-tree |
+| core_clk skew, slow | <= 0.6 ns | 0.122 ns; SRAM to its capture flops at most 0.068 ns | c7a6a97, R4, check-clock-tree |
+| clock-path transition, every mode and corner | <= 0.25 ns | pass, 0.216 ns worst (spi_sclk pad, slow) | c7a6a97, R4, check-clock-slew |
+| functional power at 125 MHz | reported | 63.15 mW | c7a6a97, R4 (power) |
+| static IR drop, functional workload | <= 1.6% at its own power | 0.36% (VDD 4.33 mV), VSS 0.32% | c7a6a97, R4 (ir) |
+| static IR drop, random-fill shift | <= 2% at 1.25 times its power | 0.38% | c7a6a97, R4, check-ir-shift |
+| hold buffers | < 10% of cell area | 1.86% | c7a6a97, R4, check-hold-buffers |
+| shift group balance | no group over 30% | 24.1% to 25.9% | c7a6a97, R4, check-shift-groups |
+| scan and BIST on the final netlist | every chain, BIST pass | 4 chains of 2035/2037/2108/1959 shift, BIST pass, reset pass on RTL and netlist | c7a6a97, R4, check-scan, check-bist, check-xprop |
+| test-mode capture on the final netlist | one capture edge per group | one capture edge per group, 8,139 flops captured once | c7a6a97, R4, check-scan-capture |
+| RTL check | every register paired | 7 of 7 items pass; 33 of 27,848 compare points rest on 20,000 random cycles, the rest proved | c7a6a97, R4 (rtl) |
+| coverage | 90% lines and branches | 99.25% lines, 97.64% branches | c7a6a97, R4 |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 14 of 20 | c7a6a97, R4 |
 
 The worst setup paths at 8.0 ns are the label maps' SRAM reads, where the
 macro's own clock to data takes 6.96 ns at the slow corner. The ADC FIFO's
@@ -184,9 +193,6 @@ test, written in its commit.
 
 ## Open items
 
-- Release 1.2 is not made: the release run over release 1.0, revision 1.1
-  and the 125 MHz grade from a clean checkout has not been run. The grade's
-  own sign-off (G5) was made with `--record`, not `--release`.
 - The 118 MHz releases keep a functional setup margin of 0.244 ns at the
   slow corner (2.9% of the period), on a logic path of the ADC FIFO's read
   side, and their stages keep the platform's wire values and the kit's
