@@ -275,8 +275,8 @@ the registers.
 |              |                |        |        | [6] reference access busy                          |
 +--------------+----------------+--------+--------+----------------------------------------------------+
 | 0x03         | ERRORS         | RW1C   | 0x0000 | [0] ADC FIFO overflow, [1] label exhausted, [2]    |
-|              |                |        |        | row short, [3] row long, [4] reserved (0), [5]     |
-|              |                |        |        | BIST refused                                       |
+|              |                |        |        | row short, [3] row long, [4] output stall          |
+|              |                |        |        | (``out_stall``), [5] BIST refused                  |
 +--------------+----------------+--------+--------+----------------------------------------------------+
 | 0x04         | THRESH         | RW     | 0x0080 | [7:0] void-fraction threshold                      |
 +--------------+----------------+--------+--------+----------------------------------------------------+
@@ -297,7 +297,7 @@ the registers.
 +--------------+----------------+--------+--------+----------------------------------------------------+
 | 0x0E         | FRAME_COUNT    | RO     | 0x0000 | frames labeled since reset, wraps at 65,536        |
 +--------------+----------------+--------+--------+----------------------------------------------------+
-| 0x0F         | REVISION       | RO     | 0x0101 | [15:8] major and [7:0] minor revision, from        |
+| 0x0F         | REVISION       | RO     | 0x0102 | [15:8] major and [7:0] minor revision, from        |
 |              |                |        |        | revision 1.1 on                                    |
 +--------------+----------------+--------+--------+----------------------------------------------------+
 | 0x10         | BIST_CTRL      | RW     | 0x0000 | [0] inject a fault, [4:1] macro to inject (0 to    |
@@ -318,16 +318,19 @@ signatures: 0 to 3 ``u_ref0`` to ``u_ref3``, 4 to 6 ``u_lmap0`` to
 
 ``REVISION`` is a constant that was added in revision 1.1. Release 1.0 has no
 register at 0x0F, so it returns 0x0000 there, as at any unlisted address. You
-can therefore read address 0x0F to tell the two revisions apart:
+can therefore read address 0x0F to tell the revisions apart:
 
-========== ==================
-Revision   Read at 0x0F
-========== ==================
-1.0        0x0000
-1.1        0x0101
-========== ==================
+================================== ==================
+Revision                           Read at 0x0F
+================================== ==================
+release 1.0                        0x0000
+revision 1.1 and the 125 MHz grade 0x0101
+revision 1.2                       0x0102
+================================== ==================
 
-Apart from this register, both revisions behave as this page describes.
+Revision 1.2 adds the output stall flag ``ERRORS[4]``, which the earlier
+revisions keep reserved and read as 0. Apart from these two registers, every
+revision behaves as this page describes.
 
 Side effects
 ------------
@@ -343,6 +346,12 @@ CTRL
 ERRORS
   Writing 1 to a bit clears it. A flag raised in the same cycle as the clear
   stays set.
+
+  ``out_stall`` (bit 4) is set in every core cycle in which the output FIFO
+  is full while a word waits for it, either a void-fraction word from the
+  labeler or a record word from the closer. When you see an ADC FIFO
+  overflow (bit 0), bit 4 tells you whether the output side held the
+  pipeline, through ``out_pause`` or the link rate.
 
 REF_ADDR, REF_DATA0 to REF_DATA3, REF_CMD
   Writing REF_DATA3 commits the 64-bit word in REF_DATA0 to REF_DATA3 to
@@ -531,7 +540,8 @@ Where requests meet
 | Output FIFO full      | The labeler takes no new entry and the pipeline behind it stalls. The   |
 |                       | ADC FIFO can then overflow, but the output FIFO never does.             |
 |                       | ``frame_cycles`` counts only cycles in which the labeler holds an       |
-|                       | entry, so it does not change                                            |
+|                       | entry, so it does not change. ``ERRORS[4]`` is set in every cycle in    |
+|                       | which a void or record word waits                                       |
 +-----------------------+-------------------------------------------------------------------------+
 | Sweep of frame *t*    | The first entry of frame *t* + 2 waits until the sweep has ended, and   |
 | still running when    | no void word of that frame is sent before the sweep's last record. Flag |
@@ -564,4 +574,13 @@ Where requests meet
 | Flag raised in the    | The flag stays set                                                      |
 | cycle of an           |                                                                         |
 | ``ERRORS`` clear      |                                                                         |
++-----------------------+-------------------------------------------------------------------------+
+| Output stall in the   | ``out_stall`` stays set, as any other flag does                         |
+| cycle of an           |                                                                         |
+| ``ERRORS`` clear of   |                                                                         |
+| bit 4                 |                                                                         |
++-----------------------+-------------------------------------------------------------------------+
+| Core or link soft     | The flag stays set. Only ``rst_n`` or a write of 1 to bit 4 clears it   |
+| reset with            |                                                                         |
+| ``out_stall`` set     |                                                                         |
 +-----------------------+-------------------------------------------------------------------------+

@@ -14,6 +14,12 @@ File                       Content
                            writes it and reads it and ``ID`` back
 ``design_copy.py``         writes the copy's design description
 ``eco.mk``                 the copy, the ECO layout and its checks
+``rev12_rtl.patch``        revision 1.2: the output stall flag ``ERRORS[4]``
+                           and ``REVISION`` 0x0102
+``rev12_bench.patch``      revision 1.2: the bench's checks of the flag and the
+                           revision
+``rev12.mk``               revision 1.2's copy, synthesis and bench
+``rev12_selftest.mk``      the selftest of revision 1.2's bench
 =========================  =====================================================
 
 The layout scripts of the ECO are ``flow/eco.tcl`` (query, gates, placement,
@@ -39,3 +45,32 @@ Target                       What it does
 
 ``make signoff`` runs all of it after the sign-off of release 1.0, whose
 parasitics the ECO's timing round reads.
+
+Revision 1.2
+------------
+
+Revision 1.2 adds the output stall flag ``ERRORS[4]`` (``out_stall``) and
+reads 0x0102 at ``REVISION``, as the interface specifies in section
+Registers. It is planned as a metal-only ECO on the spare-cell layout of the
+125 MHz grade in ``build/g125s``. Its copy in ``build/r12/src`` takes
+revision 1.1's two patches and then its own, in the order of
+``REV12_PATCHES``, and its design description carries the grade's core
+period of 8.0 ns. Revision 1.1's copy names its own two patches, so the
+later ones never reach it.
+
+======================  ================================================================
+Target                  What it does
+======================  ================================================================
+``make rev12-src``      copies ``rtl/`` and ``tb/`` to ``build/r12/src``, applies the
+                        patches and writes the design description at 8.0 ns
+``make rev12-synth``    synthesizes the copy at 8.0 ns with the grade's constraints into
+                        ``build/r12/synth``
+``make rev12-bench``    the lock, design and bench checks of
+                        ``signoff/wmsp_125_rev12.toml``
+======================  ================================================================
+
+A patch that ``REV12_PATCHES`` lists and that does not exist fails the copy.
+You can give a shorter list on the command line, for example to build the
+copy without the bench patch::
+
+    make rev12-src REV12_PATCHES="eco/rev11_rtl.patch eco/rev11_bench.patch eco/rev12_rtl.patch"

@@ -5,7 +5,9 @@
 
 ECO_BUILD ?= build/eco
 ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+# Name revision 1.1's patches, in the order of their stamp, so that later
+# revisions' patches in this folder stay out of its copy
+ECO_PATCHES = eco/rev11_bench.patch eco/rev11_rtl.patch
 ECO_COPY_INPUTS = design.json rtl/wmsp.f $(wildcard rtl/*.sv) $(wildcard tb/*.sv) \
 	$(ECO_PATCHES) eco/design_copy.py
 
@@ -25,19 +27,24 @@ $(ECO_BUILD)/src.sha256: eco-inputs
 	@sha256sum $(ECO_COPY_INPUTS) > $@.$$$$; \
 	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
-# Copy the RTL and bench, apply every patch, and write the copy's file list
-# and design description with the paths of the copy
-$(ECO_SRC)/design.json: $(ECO_BUILD)/src.sha256
-	@echo "eco: patched copy in $(ECO_SRC)"
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl tb $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	    echo "eco: applying $$patch"; \
-	    patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --quiet < $$patch || \
-	        { echo "eco: FAIL, $$patch does not apply"; exit 1; }; \
+# Copy the RTL and bench into folder $(2), apply the patches $(3) in order,
+# and write the copy's file list and its design description, with the paths
+# of the copy, to $(2)/design.json.new. $(1) names the copy in messages.
+define patched_copy
+	@echo "$(1): patched copy in $(2)"
+	@rm -rf $(2) && mkdir -p $(2)
+	@cp -r rtl tb $(2)/
+	@for patch in $(3); do \
+	    echo "$(1): applying $$patch"; \
+	    patch -d $(2) -p1 --forward --no-backup-if-mismatch --quiet < $$patch || \
+	        { echo "$(1): FAIL, $$patch does not apply"; exit 1; }; \
 	done
-	@sed -e 's@^\(rtl/\)@$(ECO_SRC)/\1@' rtl/wmsp.f > $(ECO_SRC)/wmsp.f
-	@python3 eco/design_copy.py design.json $(ECO_SRC) > $(ECO_SRC)/design.json.new
+	@sed -e 's@^\(rtl/\)@$(2)/\1@' rtl/wmsp.f > $(2)/wmsp.f
+	@python3 eco/design_copy.py design.json $(2) > $(2)/design.json.new
+endef
+
+$(ECO_SRC)/design.json: $(ECO_BUILD)/src.sha256
+	$(call patched_copy,eco,$(ECO_SRC),$(ECO_PATCHES))
 	@mv $(ECO_SRC)/design.json.new $@
 
 # ECO layout: the gates of the change on the routed release 1.0 database
