@@ -10,12 +10,14 @@ SDC ?= constraints/wmsp_func.sdc
 CELL_AREA_UM2 ?=
 PLACE_RC_TCL ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 TIMING_VIEWS ?= kit
-export FLOW_BUILD NETLIST SDC CELL_AREA_UM2 PLACE_RC_TCL TIMING_VIEWS
+SPARE_TCL ?=
+DECAP_CELLS ?=
+export FLOW_BUILD NETLIST SDC CELL_AREA_UM2 PLACE_RC_TCL TIMING_VIEWS SPARE_TCL DECAP_CELLS
 
 FLOORPLAN_INPUTS = $(NETLIST) flow/load.tcl flow/liberty.tcl flow/scan.tcl flow/floorplan.tcl
 PDN_INPUTS = $(FLOW_BUILD)/1_floorplan.sha256 flow/load.tcl flow/liberty.tcl flow/pdn.tcl
 PLACE_INPUTS = $(FLOW_BUILD)/2_pdn.sha256 flow/load.tcl flow/liberty.tcl flow/scan.tcl flow/stages.tcl flow/place.tcl \
-	$(SDC) $(wildcard constraints/*.tcl) $(wildcard $(dir $(SDC))*.tcl) $(PLACE_RC_TCL)
+	$(SDC) $(wildcard constraints/*.tcl) $(wildcard $(dir $(SDC))*.tcl) $(PLACE_RC_TCL) $(SPARE_TCL)
 
 .PHONY: floorplan pdn place check-floorplan ir-estimate flow-stamps
 
@@ -27,7 +29,9 @@ place: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/placed.png
 # so that a stage reruns for a real change and not for a touched file
 define renew_stamp
 	@mkdir -p $(@D)
-	@{ echo "CELL_AREA_UM2 $(CELL_AREA_UM2)"; echo "TIMING_VIEWS $(TIMING_VIEWS)"; sha256sum $(sort $(1)); } > $@.new
+	@{ echo "CELL_AREA_UM2 $(CELL_AREA_UM2)"; echo "TIMING_VIEWS $(TIMING_VIEWS)"; \
+	    $(if $(SPARE_TCL),echo "SPARE_TCL $(SPARE_TCL)";) $(if $(DECAP_CELLS),echo "DECAP_CELLS $(DECAP_CELLS)";) \
+	    sha256sum $(sort $(1)); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

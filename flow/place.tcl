@@ -27,6 +27,12 @@ global_placement -skip_initial_place -timing_driven -density 0.60
 estimate_parasitics -placement
 write_db $build_dir/3_3_timing.odb
 
+# Add the spare-cell fabric where the layout has one
+if {[info exists ::env(SPARE_TCL)] && $::env(SPARE_TCL) ne ""} {
+  source $::env(SPARE_TCL)
+  global_connect
+}
+
 # Repair slew, load and fanout, then legalize
 repair_design
 detailed_placement

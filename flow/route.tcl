@@ -9,6 +9,26 @@ set ::clock_tree_built 1
 load_func_scenes
 source $::env(SET_RC_TCL)
 
+# Fill free sites with decap cells where the layout has them
+# Placed after routing, their Metal1 can break the spacing rule to the
+# router's pin-access shapes, so they go in before the detailed route, and
+# plain fill takes the gaps too narrow for them.
+if {[info exists ::env(DECAP_CELLS)] && $::env(DECAP_CELLS) ne ""} {
+  filler_placement [concat $::env(DECAP_CELLS) sg13g2_fill_2 sg13g2_fill_1]
+  global_connect
+  check_placement
+  set decap_count 0
+  set decap_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[lsearch -exact $::env(DECAP_CELLS) [$master getName]] >= 0} {
+      incr decap_count
+      set decap_area [expr {$decap_area + [$master getWidth] * [$master getHeight] / 1e6}]
+    }
+  }
+  puts [format "decap: %d cells, %.1f um2" $decap_count $decap_area]
+}
+
 # Route on Metal2 to Metal5 and keep Metal1 to pin access
 detailed_route \
     -bottom_routing_layer Metal2 \
