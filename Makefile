@@ -17,6 +17,8 @@ include flow/reports.mk
 include tb/tb.mk
 include eco/eco.mk
 include grade/grade.mk
+include grade/spares.mk
+include eco/rev12.mk
 
 SIGNOFF_CONFIG := signoff/wmsp.toml
 
@@ -27,6 +29,8 @@ help:
 	@echo "make bench | early | ci | signoff"
 	@echo "make eco-src | eco-synth | eco | eco-signoff | eco-bench"
 	@echo "make grade-src | grade-synth | grade | grade-signoff | grade-bench"
+	@echo "make spares | spares-signoff | spares-report"
+	@echo "make rev12-src | rev12-synth | rev12-bench | rev12-plan | rev12 | rev12-signoff"
 
 # Run the sign-off command's lock, design, bench, coverage and mutant checks
 bench:
@@ -47,7 +51,8 @@ model-check:
 	python3 model/gen_cases.py --check
 
 # Landing checks
-ci: model-check bench eco-bench eco-bench-selftest grade-bench stage-paths-selftest test-mode test-mode-selftest \
+ci: model-check bench eco-bench eco-bench-selftest grade-bench rev12-bench rev12-bench-selftest \
+	spares-report-selftest stage-paths-selftest test-mode test-mode-selftest \
 	place gates gates-selftest check-floorplan equiv-placed early
 
 # Fail on a constraint that matches nothing, an unconstrained endpoint,
@@ -74,17 +79,21 @@ gates-selftest: $(FLOW_BUILD)/3_place.odb
 	    grep '^gates: FAIL' $(GATES_DIR)/selftest/func.log; echo "gates-selftest: PASS, the bad input failed"; \
 	fi
 
-# Rebuild every result from the RTL to the GDS, then run two parts side by
+# Rebuild every result from the RTL to the GDS, then run three parts side by
 # side. The first is release 1.0's whole sign-off, the project's own checks
 # and the IR maps on that layout, and then the revision 1.1 ECO on it with
 # its sign-off, checks and maps; the ECO's timing round reads release 1.0's
 # sign-off parasitics, so it follows that run, and runs even where release
 # 1.0 has failed a check. The second is the 125 MHz grade's layout, sign-off,
-# checks, maps and stage comparison, whose log is printed when it ends.
-signoff: gds views eco-src
-	@status=0; $(MAKE) -j2 -k signoff-release signoff-grade || status=1; exit $$status
+# checks, maps and stage comparison. The third is the grade's spare base with
+# the same, and then revision 1.2 on it, whose timing round reads the spare
+# base's sign-off parasitics. The grade's synthesis, which the second and
+# third parts share, is made first. Each of the last two parts prints its log
+# when it ends.
+signoff: gds views eco-src grade-synth grade-liberty
+	@status=0; $(MAKE) -j3 -k signoff-release signoff-grade signoff-spares || status=1; exit $$status
 
-.PHONY: signoff-release signoff-grade
+.PHONY: signoff-release signoff-grade signoff-spares
 signoff-release:
 	@status=0; $(MAKE) -j1 -k signoff-run checks ir-maps || status=1; \
 	    $(MAKE) -j1 eco-signoff || status=1; exit $$status
@@ -94,6 +103,13 @@ signoff-grade:
 	@echo "grade: layout, sign-off and checks of the 125 MHz grade, log in $(GRADE_BUILD)/signoff.log"
 	@$(MAKE) -j1 grade-signoff > $(GRADE_BUILD)/signoff.log 2>&1; status=$$?; \
 	    cat $(GRADE_BUILD)/signoff.log; exit $$status
+
+signoff-spares:
+	@mkdir -p $(SPARES_BUILD)
+	@echo "spares: spare base and revision 1.2, sign-off and checks, log in $(SPARES_BUILD)/signoff.log"
+	@status=0; $(MAKE) -j1 spares-signoff > $(SPARES_BUILD)/signoff.log 2>&1 || status=1; \
+	    $(MAKE) -j1 rev12-signoff >> $(SPARES_BUILD)/signoff.log 2>&1 || status=1; \
+	    cat $(SPARES_BUILD)/signoff.log; exit $$status
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -D synth=$(SYNTH_DIR) --out build/signoff/wmsp $(SIGNOFF_FLAGS)

@@ -1193,3 +1193,143 @@ estimate. That margin is what leaves hold positive after routing. What
 still differs after routing is on three hold endpoints of the BIST paths,
 by 0.027 to 0.029 ns; the flow times both corners in one session and
 sign-off one corner a session.
+
+
+Spare base
+==========
+
+The spare base is the 125 MHz grade's netlist laid out again with a fabric
+of spare cells and with decap cells in the fill, so that a later revision
+changes only the metal and via masks. It keeps release 1.0's ports, pins, pad
+order and outline and the grade's stage settings, and is built by
+``make spares`` into ``build/g125s``.
+
+Spare fabric
+------------
+
+The mix follows what metal fixes of this chip have needed. Revision 1.1's
+ECO used a 4-input NAND and NOR for an address decode, an exclusive OR for
+the read strobe, AND-OR gates to join register inputs and a delay cell for
+hold. Revision 1.2 needs the same decode, a NAND, an AND, an AND-OR-invert
+and an OR. Long new wires need buffers and inverters, hold fixes need delay
+cells, and a change of state needs a scan flop with a reset. Each group
+therefore holds these 19 cells:
+
+========================================= =====================================================
+Cells                                     Use
+========================================= =====================================================
+``inv_2`` (two), ``buf_2``, ``buf_4``     polarity, long wires, taps of loaded nets
+``dlygate4sd3_1``                         hold delay
+``nand2``, ``nor2``, ``nand3``, ``nor3``  decodes and enables
+``nand4``, ``nor4``                       address decodes
+``and2``, ``or2``, ``a21o``, ``a21oi``,   joins on a register's data input
+``o21ai``
+``xor2``                                  strobes and parity
+``mux2``                                  2:1 select
+``sdfrbpq_1``                             new state, stitched into a chain by metal
+========================================= =====================================================
+
+Every input is tied, low through ``sg13g2_tielo`` cells that each take at
+most eight pins (the cell library's fanout limit) and the flop's reset high
+through ``sg13g2_tiehi``, so a group has 26 cells and 304.8 um2. Outputs are
+left open. The flop's clock pin sits on a tie net, so the clock tree never
+reaches it, and its scan pins stay out of the chains until a change needs it.
+Cell names say what the cell is (``spare_22_nand4``, ``spare_22_scan_flop``,
+``spare_22_tie_low_3``).
+
+``flow/spares.tcl`` places the groups after the timing-driven global
+placement and before repair and the clock tree. It lays an 8 x 8 grid over
+the core (272.6 um pitch), moves each point that falls within 30 um of a
+macro to the nearest free point, and drops a point within 150 um of a group
+already taken. That gives 59 groups, 1,534 cells and 17,984 um2, 1.9% of the
+grade's 933,639 um2 of standard cells. The logic cells and ties are marked
+don't-touch so that repair leaves them alone; the flops are not, because the
+tree builder stops on a don't-touch flop. ``make spares-report`` lists the
+fabric and each unit's distance to its nearest group, and fails above
+400 um: on the spare base every cell of every unit lies within 366 um of a
+group, and half of each unit's cells within 170 um.
+
+Decap cells
+-----------
+
+The release layouts fill the rows after detailed routing with plain fill,
+because decap cells placed at that point break the Metal1 spacing rule M1.b
+against the router's pin-access shapes. The spare base places
+``sg13g2_decap_8`` and ``sg13g2_decap_4`` in every free gap of four sites or
+more before the detailed route, so the router sees their Metal1, and plain
+fill takes the narrower gaps. The trial that traced the fault is in
+``runs/decap.rst``.
+
+
+Revision 1.2 ECO
+================
+
+Revision 1.2 sets ``ERRORS[4]`` (``out_stall``) in every core cycle in which
+the output FIFO is full while a void-fraction or record word waits for it,
+and reads ``REVISION`` 0x0102 (the interface specification, sections
+``ERRORS`` and ``REVISION``). It is a metal-only change of the spare base:
+``flow/eco12.tcl`` joins spare cells that the base placed, adds, moves,
+removes and resizes no cell, leaves the fill as it is, and reroutes only the
+nets whose pins changed. The RTL and bench changes are patches in ``eco/``
+applied on top of revision 1.1's, in ``build/r12/src``.
+
+The grade's synthesis keeps every register of the RTL, ``errors[4]``
+included: in revision 1.1 it is a scanned flop that only clears. Revision 1.2
+therefore needs no new flop. The change joins the stall to that flop's data
+input, and the chain map stays the spare base's. The spare scan flops stay
+unused.
+
+Nets read
+---------
+
+The change reads the FIFO full flag, ``vf_valid`` and ``rec_valid``, which
+synthesis merged into gates without names. ``flow/eco_nets.py`` finds the
+nets that compute them in the base's netlist: for each candidate whose cone
+reads only the function's registers, it evaluates the cone over every value
+of those registers, so a match is exact. On the spare base it found the
+complement of FIFO full on the output of a ``nand4`` (18 registers), the
+complement of ``vf_valid`` on a ``nor3`` and of ``rec_valid`` on an
+``a21oi``, and the read strobe on a buffered inverter. No net decodes
+address 0x0F, so the spares decode it.
+
+Plan
+----
+
+``make rev12-plan`` lists the spares and nets without editing the layout.
+Each gate takes the nearest unused spare of its kind:
+
+======================== =============== ==========================================================
+Spare                    Cell            Function
+======================== =============== ==========================================================
+``spare_22_nand4``       ``nand4_1``     ``cmd_addr[3:0]`` all ones
+``spare_22_nor4``        ``nor4_1``      and ``cmd_addr[6:4]`` all zeros: address 0x0F
+``spare_22_nand2``       ``nand2_1``     not (read strobe and address 0x0F)
+``spare_22_and2``        ``and2_1``      bit 0 of ``read_data_hold``: old input, cleared at 0x0F
+``spare_22_ao21``        ``a21o_1``      bit 1: old input, set at 0x0F
+``spare_23_buf_4``       ``buf_4``       tap of the FIFO full net beside its driver
+``spare_32_buf_4``       ``buf_4``       tap of ``vf_valid``
+``spare_39_buf_4``       ``buf_4``       tap of ``rec_valid``
+``spare_21_aoi21``       ``a21oi_1``     stall: FIFO full and a word waiting
+``spare_21_or2``         ``or2_1``       data input of ``errors[4]``: old input or stall
+======================== =============== ==========================================================
+
+A first version loaded the three nets directly from a gate 0.5 to 0.9 mm
+away. That slowed the FIFO full net, a ``nand4_1``, by 0.5 ns and left the
+output FIFO's write data at -0.299 ns, so each net is tapped by a spare
+buffer beside its driver.
+
+The change touches 32 nets and removes 1: the 10 outputs of the new gates
+and taps, the 3 former data inputs of the joined flops, the 11 nets that
+gain a load (7 address bits, the read strobe and the three tapped nets), and
+the 8 tie nets that lose pins; one tie net loses all of them and is removed
+with its wire. These are the goals of ``signoff/wmsp_125_rev12.toml``: no
+cell added, removed, moved or resized, and at most 33 nets rerouted.
+
+Timing round
+------------
+
+As for revision 1.1, the round times every mode at the slow and fast corner
+with sign-off's parasitics of the spare base and the changed nets extracted
+with the kit's rules and scaled as sign-off scales them, one mode and corner
+per session. A miss is fixed with spare buffers, inverters or delay cells
+only.

@@ -31,7 +31,13 @@ set ::clock_tree_built 1
 # Time one mode at one corner with sign-off's parasitics, as sign-off does
 # Each pair has a session of its own, so that no clock latency of another
 # corner reaches the mode's generated clocks.
-set sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : "constraints/wmsp_$mode.sdc"}]
+set sdc constraints/wmsp_$mode.sdc
+if {[info exists ::env(ECO_SDC_DIR)] && [file exists $::env(ECO_SDC_DIR)/wmsp_$mode.sdc]} {
+  set sdc $::env(ECO_SDC_DIR)/wmsp_$mode.sdc
+}
+if {[info exists ::env(ECO_SDC)]} {
+  set sdc $::env(ECO_SDC)
+}
 read_sdc $sdc
 read_spef $::env(ECO_START_PARASITICS)/$corner_name.spef
 read_spef $build_dir/eco_changed_$corner.spef
