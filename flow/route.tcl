@@ -10,9 +10,9 @@ load_func_scenes
 source $::env(SET_RC_TCL)
 
 # Fill free sites with decap cells where the layout has them
-# Placed after routing, their Metal1 can break the spacing rule to the
-# router's pin-access shapes, so they go in before the detailed route, and
-# plain fill takes the gaps too narrow for them.
+# They go in before the detailed route, so that the router sees their
+# Metal1, and plain fill takes the gaps narrower than four sites. The
+# placer takes the widest cell that fits, so no wider fill is listed.
 if {[info exists ::env(DECAP_CELLS)] && $::env(DECAP_CELLS) ne ""} {
   filler_placement [concat $::env(DECAP_CELLS) sg13g2_fill_2 sg13g2_fill_1]
   global_connect
