@@ -1253,12 +1253,15 @@ Decap cells
 -----------
 
 The release layouts fill the rows after detailed routing with plain fill,
-because decap cells placed at that point break the Metal1 spacing rule M1.b
-against the router's pin-access shapes. The spare base places
-``sg13g2_decap_8`` and ``sg13g2_decap_4`` in every free gap of four sites or
-more before the detailed route, so the router sees their Metal1, and plain
-fill takes the narrower gaps. The trial that traced the fault is in
-``runs/decap.rst``.
+because decap cells were held to break the Metal1 spacing rule M1.b there.
+A trial on the grade's layout found no such fault with decap placed either
+before or after the detailed route, on the whole die, and saw the deck find
+a spacing fault drawn beside a decap cell (``runs/decap.rst``). The release
+layouts keep plain fill so that they rebuild as signed off. The spare base
+places ``sg13g2_decap_8`` and ``sg13g2_decap_4`` in every free gap of four
+sites or more before the detailed route, so that the router sees their
+Metal1, and ``sg13g2_fill_2`` and ``sg13g2_fill_1`` in the narrower gaps:
+158,228 decap cells and 1,951,276 um2.
 
 
 Revision 1.2 ECO
@@ -1324,6 +1327,21 @@ gain a load (7 address bits, the read strobe and the three tapped nets), and
 the 8 tie nets that lose pins; one tie net loses all of them and is removed
 with its wire. These are the goals of ``signoff/wmsp_125_rev12.toml``: no
 cell added, removed, moved or resized, and at most 33 nets rerouted.
+
+Routing
+-------
+
+Rerouted in the layout that holds them, the 32 nets drew 14 other nets
+(a clock net among them) out of their way, because the router rips up
+whatever a new wire meets, fixed or don't-touch. ``flow/eco12.tcl``
+therefore only edits the netlist and writes it with the changed nets
+unrouted. ``flow/eco12_route.tcl`` reads that DEF in a session of its own,
+turns every other routed net into special wires, which the router keeps as
+they are, and routes the 32 nets. ``flow/def_splice.py`` copies their
+entries into the edited DEF, after checking that their connections match,
+and ``flow/eco12_load.tcl`` reads the result back, checks antennas and
+extracts the changed nets. The finished DEF then differs from the spare
+base's in exactly the 33 planned nets.
 
 Timing round
 ------------

@@ -44,6 +44,7 @@ REV12_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_
 REV12_VARS = ECO_BASE=$(SPARES_FLOW) ECO_FLOW=$(REV12_FLOW) SET_RC_TCL=flow/grade_rc.tcl \
 	EXTRACT_RULES=$(GRADE_RULES) SRAM_LIB_DIR=$(abspath $(GRADE_LIB_DIR)) TIMING_VIEWS=signoff
 REV12_ROUTE_INPUTS = $(SPARES_FLOW)/final.def $(REV12_FLOW)/eco_nets.tsv $(ECO_TCL) flow/eco12.tcl \
+	flow/eco12_route.tcl flow/def_splice.py flow/eco12_load.tcl flow/load.tcl \
 	$(GRADE_SDC) flow/grade_rc.tcl $(PNR_OPTIONS_TCL)
 REV12_TIMING_INPUTS = $(REV12_FLOW)/eco_route.sha256 flow/eco_timing.tcl $(wildcard constraints/*.sdc) \
 	$(wildcard $(GRADE_SDC_DIR)/*.sdc) $(wildcard constraints/*.tcl $(GRADE_SDC_DIR)/*.tcl) \
@@ -86,12 +87,22 @@ $(REV12_FLOW)/6_finish.sha256: $(REV12_FLOW)/eco_timing.sha256 flow-stamps
 $(REV12_FLOW)/7_gds.sha256: $(REV12_FLOW)/6_finish.sha256 flow-stamps
 	$(call renew_stamp,$(REV12_FLOW)/6_finish.sha256 flow/gds.py flow/fill.py)
 
-# Join the spares and reroute the changed nets
+# Join the spares, route the changed nets with every other net held, and
+# splice their wires into the edited layout
 $(REV12_FLOW)/eco_route.odb: $(REV12_FLOW)/eco_route.sha256
 	@echo "rev12: spare gates of the change, log in $(REV12_FLOW)/eco.log"
-	@$(REV12_VARS) $(PNR_WIDE) flow/eco12.tcl > $(REV12_FLOW)/eco.log 2>&1 || \
+	@$(REV12_VARS) $(PNR) flow/eco12.tcl > $(REV12_FLOW)/eco.log 2>&1 || \
 	    { tail -n 20 $(REV12_FLOW)/eco.log; exit 1; }
-	@grep -E '^eco: (spare|reads|[0-9]+ nets)|DRT-0199|ANT-0002' $(REV12_FLOW)/eco.log | tail -n 16
+	@grep -E '^eco: (spare|reads|[0-9]+ nets)' $(REV12_FLOW)/eco.log
+	@echo "rev12: route of the changed nets, log in $(REV12_FLOW)/eco_route.log"
+	@$(REV12_VARS) $(PNR_WIDE) flow/eco12_route.tcl > $(REV12_FLOW)/eco_route.log 2>&1 || \
+	    { tail -n 20 $(REV12_FLOW)/eco_route.log; exit 1; }
+	@grep -E '^eco-route:|DRT-0199' $(REV12_FLOW)/eco_route.log | tail -n 4
+	@python3 flow/def_splice.py $(REV12_FLOW)/eco_edit.def $(REV12_FLOW)/eco_routed_scratch.def \
+	    $(REV12_FLOW)/eco_changed.txt $(REV12_FLOW)/eco_route.def
+	@$(REV12_VARS) $(PNR) flow/eco12_load.tcl > $(REV12_FLOW)/eco_load.log 2>&1 || \
+	    { tail -n 20 $(REV12_FLOW)/eco_load.log; exit 1; }
+	@grep -E 'ANT-0002' $(REV12_FLOW)/eco_load.log
 
 # Time every mode at the slow and fast corner with sign-off's parasitics
 $(REV12_FLOW)/timing/summary.txt: $(REV12_FLOW)/eco_timing.sha256 $(REV12_FLOW)/eco_route.odb
@@ -159,7 +170,20 @@ rev12-checks: $(REV12_FLOW)/chains.csv
 # Timing round beside sign-off on the ten worst functional setup endpoints
 rev12-paths:
 	@python3 flow/eco_paths.py $(REV12_FLOW)/timing/func_slow.tsv \
-	    build/signoff/wmsp_125_rev12/timing/func/slow_1p08V_125C/sta.tsv | tee $(REV12_FLOW)/timing/paths.txt
+	    build/signoff/wmsp_125_rev12/timing/func/slow_1p08V_125C/sta.tsv > $(REV12_FLOW)/timing/paths.txt; \
+	    status=$$?; cat $(REV12_FLOW)/timing/paths.txt; exit $$status
+
+# See the comparison fail where one endpoint differs by 0.08 ns
+.PHONY: eco-paths-selftest
+eco-paths-selftest:
+	@if python3 flow/eco_paths.py tests/cases/checks/eco_paths/round.tsv \
+	    tests/cases/checks/eco_paths/signoff_off.tsv > build/eco_paths_selftest.txt 2>&1; then \
+	    echo "eco-paths-selftest: FAIL, a difference of 0.08 ns passed"; exit 1; \
+	elif grep 'eco-paths: FAIL, the round differs' build/eco_paths_selftest.txt; then \
+	    echo "eco-paths-selftest: PASS, the bad input failed"; \
+	else \
+	    cat build/eco_paths_selftest.txt; echo "eco-paths-selftest: FAIL for another reason"; exit 1; \
+	fi
 
 # Revision 1.2 from the spare base's sign-off to its own, checks and maps
 rev12-signoff: rev12-views rev12-synth

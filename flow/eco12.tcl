@@ -164,14 +164,6 @@ foreach inst [concat [list $address_low $address_match $clear_gate $bit0_gate $b
       [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
-# Route as the release stages do, and follow the edits from here
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -start_incremental
-
 # Decode address 0x0F and the read strobe
 # REVISION reads 0x0101 from the base's read mux, so at 0x0F the load of
 # read_data_hold clears bit 0 and sets bit 1 to give 0x0102.
@@ -239,38 +231,18 @@ foreach name $released {
   odb::dbNet_destroy $net
 }
 
-# Reroute only the changed nets
+# Write the edited netlist with the changed nets unrouted
+# The router moves other nets out of the way of new wires, so the changed
+# nets are routed in a session of their own in which every other net is held.
 foreach net $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
-detailed_route \
-    -bottom_routing_layer Metal2 \
-    -top_routing_layer Metal5 \
-    -via_in_pin_bottom_layer Metal1 \
-    -via_in_pin_top_layer Metal1 \
-    -output_drc $build_dir/eco_drc.rpt \
-    -verbose 1
-check_antennas -report_file $build_dir/eco_antenna.rpt
-write_db $build_dir/eco_route.odb
-
-# Extract the changed nets as sign-off does for the timing round
-set extract_options {}
-run_hook PNR_OPTIONS_TCL
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
-    {*}$extract_options
-write_spef -nets [lmap net $changed {$net getName}] $build_dir/eco_changed.spef
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set in [open $build_dir/eco_changed.spef]
-  set out [open $build_dir/eco_changed_$corner.spef w]
-  while {[gets $in line] >= 0} {
-    if {$line eq "*C_UNIT 1 PF"} {
-      set line "*C_UNIT $scale PF"
-    }
-    puts $out $line
-  }
-  close $in
-  close $out
+write_db $build_dir/eco_edit.odb
+write_def $build_dir/eco_edit.def
+set list [open $build_dir/eco_changed.txt w]
+foreach net $changed {
+  puts $list [$net getName]
 }
+close $list
