@@ -155,7 +155,8 @@ eco-checks: $(ECO_FLOW)/chains.csv
 .PHONY: eco-paths
 eco-paths:
 	@python3 flow/eco_paths.py $(ECO_FLOW)/timing/func_slow.tsv \
-	    build/signoff/wmsp_rev11/timing/func/slow_1p08V_125C/sta.tsv | tee $(ECO_FLOW)/timing/paths.txt
+	    build/signoff/wmsp_rev11/timing/func/slow_1p08V_125C/sta.tsv > $(ECO_FLOW)/timing/paths.txt; \
+	    status=$$?; cat $(ECO_FLOW)/timing/paths.txt; exit $$status
 
 # The ECO from the rebuilt release 1.0 layout to its sign-off, checks and maps
 eco-signoff: eco-views eco-synth

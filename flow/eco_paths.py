@@ -3,9 +3,10 @@
 
 Reads the ten worst setup endpoints of the ECO's timing round (the flow's
 table of one mode and corner) and the sign-off run's own slack of the same
-endpoints, and prints them side by side with their difference.
+endpoints, and prints them side by side with their difference. Fails when
+the round and sign-off differ by more than the bound on any of them.
 
-usage: eco_paths.py FLOW_TSV SIGNOFF_STA_TSV
+usage: eco_paths.py FLOW_TSV SIGNOFF_STA_TSV [BOUND_NS]
 """
 import sys
 
@@ -40,8 +41,9 @@ def signoff_slacks(path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: eco_paths.py FLOW_TSV SIGNOFF_STA_TSV")
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: eco_paths.py FLOW_TSV SIGNOFF_STA_TSV [BOUND_NS]")
+    bound = float(sys.argv[3]) if len(sys.argv) == 4 else 0.05
     flow = flow_slacks(sys.argv[1])
     signoff = signoff_slacks(sys.argv[2])
     print(f"{'endpoint':58} {'flow':>8} {'sign-off':>9} {'diff':>7}")
@@ -53,6 +55,9 @@ def main():
         worst = max(worst, abs(slack - other))
         print(f"{endpoint:58} {slack:8.3f} {other:9.3f} {slack - other:+7.3f}")
     print(f"eco-paths: largest difference {worst:.3f} ns over the ten worst setup endpoints")
+    if worst > bound:
+        sys.exit(f"eco-paths: FAIL, the round differs from sign-off by more than {bound:.3f} ns")
+    print(f"eco-paths: PASS, within {bound:.3f} ns")
 
 
 if __name__ == "__main__":
