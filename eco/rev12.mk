@@ -127,10 +127,13 @@ $(REV12_FLOW)/final.odb $(REV12_FLOW)/final.v $(REV12_FLOW)/final.spef $(REV12_F
 $(REV12_FLOW)/final.gds: $(REV12_FLOW)/7_gds.sha256 $(REV12_FLOW)/final.def
 	$(call gds_recipe,$(REV12_FLOW))
 
-# Chain maps of the spare base and of revision 1.2
+# Chain maps of the spare base and of revision 1.2; a sub-make whose flow
+# folder is the spare base's takes the first from eco/eco.mk
+ifneq ($(FLOW_BUILD),$(SPARES_FLOW))
 $(SPARES_FLOW)/chains_final.csv: $(SPARES_FLOW)/final.def flow/chain_map.tcl flow/scan.tcl
 	@CHAIN_DEF=$< CHAIN_MAP=$@ $(PNR) flow/chain_map.tcl > $(SPARES_FLOW)/chains_final.log 2>&1 || \
 	    { tail -n 20 $(SPARES_FLOW)/chains_final.log; exit 1; }
+endif
 
 $(REV12_FLOW)/chains.csv: $(REV12_FLOW)/final.def flow/chain_map.tcl flow/scan.tcl
 	@CHAIN_DEF=$< CHAIN_MAP=$@ $(PNR) flow/chain_map.tcl > $(REV12_FLOW)/chains.log 2>&1 || \

@@ -69,4 +69,6 @@ spares-signoff: spares-views
 	    $(MAKE) -k spares-report spares-checks spares-ir-maps spares-stage-paths || status=1; exit $$status
 
 # The finished layout's files, which the spares target writes
+ifneq ($(FLOW_BUILD),$(SPARES_FLOW))
 $(SPARES_FLOW)/final.odb $(SPARES_FLOW)/final.v: $(SPARES_FLOW)/final.def ;
+endif
