@@ -151,8 +151,15 @@ rev12-chain-map: $(REV12_FLOW)/chains.csv $(SPARES_FLOW)/chains_final.csv
 REV12_MAKE = $(MAKE) --no-print-directory $(SPARES_FLOW_VARS)
 REV12_CHECK_MAKE = $(MAKE) --no-print-directory $(filter-out FLOW_BUILD=%,$(SPARES_FLOW_VARS)) FLOW_BUILD=$(REV12_FLOW)
 
+# Draw the revision 1.2 layout
+$(REV12_FLOW)/routed.png: $(REV12_FLOW)/final.def flow/image.tcl
+	@echo "flow: picture $@"
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_GRID=false IMAGE_RESOLUTION=6.0 \
+	    openroad -no_splash -exit flow/image.tcl > $(REV12_FLOW)/routed_image.log 2>&1 || \
+	    { tail -n 20 $(REV12_FLOW)/routed_image.log; exit 1; }
+
 # Hand-off views and IR maps of the revision 1.2 layout
-rev12-views: $(REV12_FLOW)/final.gds $(REV12_FLOW)/chains.csv
+rev12-views: $(REV12_FLOW)/final.gds $(REV12_FLOW)/chains.csv $(REV12_FLOW)/routed.png
 	@$(REV12_MAKE) views HANDOFF_LAYOUT=$(REV12_FLOW)
 
 rev12-ir-maps:
