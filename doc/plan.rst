@@ -1321,23 +1321,24 @@ away. That slowed the FIFO full net, a ``nand4_1``, by 0.5 ns and left the
 output FIFO's write data at -0.299 ns, so each net is tapped by a spare
 buffer beside its driver.
 
-The change touches 32 nets and removes 1: the 10 outputs of the new gates
-and taps, the 3 former data inputs of the joined flops, the 11 nets that
-gain a load (7 address bits, the read strobe and the three tapped nets), and
-the 8 tie nets that lose pins; one tie net loses all of them and is removed
-with its wire. These are the goals of ``signoff/wmsp_125_rev12.toml``: no
+The change touches 33 nets: the 10 outputs of the new gates and taps, the
+3 former data inputs of the joined flops, the 11 nets that gain a load (7
+address bits, the read strobe and the three tapped nets), and the 9 tie
+nets that lose pins. One tie net loses all of them and keeps only its tie
+cell, without a wire, because sign-off counts a cell left with no
+connection as removed. These are the goals of ``signoff/wmsp_125_rev12.toml``: no
 cell added, removed, moved or resized, and at most 33 nets rerouted.
 
 Routing
 -------
 
-Rerouted in the layout that holds them, the 32 nets drew 14 other nets
+Rerouted in the layout that holds them, the changed nets drew 14 other nets
 (a clock net among them) out of their way, because the router rips up
 whatever a new wire meets, fixed or don't-touch. ``flow/eco12.tcl``
 therefore only edits the netlist and writes it with the changed nets
 unrouted. ``flow/eco12_route.tcl`` reads that DEF in a session of its own,
 turns every other routed net into special wires, which the router keeps as
-they are, and routes the 32 nets. ``flow/def_splice.py`` copies their
+they are, and routes the changed nets. ``flow/def_splice.py`` copies their
 entries into the edited DEF, after checking that their connections match,
 and ``flow/eco12_load.tcl`` reads the result back, checks antennas and
 extracts the changed nets. The finished DEF then differs from the spare

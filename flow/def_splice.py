@@ -5,7 +5,8 @@ usage: def_splice.py BASE_DEF ROUTED_DEF NET_LIST OUT_DEF
 
 Every net named in NET_LIST takes its whole entry (connections and wires)
 from ROUTED_DEF; every other line is BASE_DEF's. Fails when a named net is
-missing from either file or its connections differ between them.
+missing from either file, its connections differ between them, or a net
+with more than one connection has no wires.
 """
 
 import re
@@ -56,7 +57,7 @@ def main():
         new_lines = routed[new_first:new_last + 1]
         if connections(base[first:last + 1]) != connections(new_lines):
             sys.exit(f"def-splice: FAIL, the connections of {name} differ")
-        if "ROUTED" not in " ".join(new_lines):
+        if len(connections(new_lines)) > 1 and "ROUTED" not in " ".join(new_lines):
             sys.exit(f"def-splice: FAIL, net {name} has no wires in {sys.argv[2]}")
         replace[first] = (last, new_lines)
     out = []

@@ -205,30 +205,20 @@ if {$flag_data ni $changed} {
   lappend changed $flag_data
 }
 
-# Remove a tie net that no longer has a load, with its wires
+# Keep a tie net that no longer has a load on its tie cell
+# Sign-off counts a cell with no connection as removed, so the tie keeps its
+# output net, which loses its wire.
 set released {}
-set kept {}
 foreach net $changed {
   if {[llength [net_loads $net]] == 0} {
     lappend released [$net getName]
-  } else {
-    lappend kept $net
   }
 }
-set changed $kept
-puts "eco: [llength $changed] nets change, [llength $released] tie nets removed"
+puts "eco: [llength $changed] nets change, [llength $released] of them tie nets with no load left"
 puts "eco: changed nets [lsort [lmap net $changed {$net getName}]]"
-puts "eco: removed nets [lsort $released]"
+puts "eco: tie nets with no load [lsort $released]"
 if {$plan_only} {
   exit 0
-}
-foreach name $released {
-  set net [find_net $name]
-  foreach iterm [$net getITerms] {
-    [$iterm getInst] setDoNotTouch 0
-  }
-  $net setDoNotTouch 0
-  odb::dbNet_destroy $net
 }
 
 # Write the edited netlist with the changed nets unrouted

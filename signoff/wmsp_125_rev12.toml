@@ -49,8 +49,7 @@ figure = "cells_resized"
 max = 0
 
 [[goal]]
-# the plan changes 32 nets (10 new outputs of the 7 gates and 3 taps, 3 old
-# D nets, 11 nets that gain a load and 8 tie nets that lose one) and removes
-# 1 tie net; 33 in all
+# the plan changes 33 nets: 10 new outputs of the 7 gates and 3 taps, 3 old
+# D nets, 11 nets that gain a load and 9 tie nets that lose one
 figure = "nets_rerouted"
 max = 33
