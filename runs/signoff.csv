@@ -29,6 +29,36 @@ wmsp_125,setup_slack_ns,0.230147
 wmsp_125,synth_cells,42499
 wmsp_125,timed_endpoints,120901
 wmsp_125,wire_length_um,4.05666e+06
+wmsp_125_rev12,bench_frame_cycles,4473
+wmsp_125_rev12,cell_area_um2,955282
+wmsp_125_rev12,core_area_um2,4.75611e+06
+wmsp_125_rev12,die_area_um2,8.80362e+06
+wmsp_125_rev12,excepted_endpoints,37952
+wmsp_125_rev12,exceptions,21
+wmsp_125_rev12,hold_slack_ns,0.04731
+wmsp_125_rev12,max_delays_ns,8
+wmsp_125_rev12,multicycles,5
+wmsp_125_rev12,period_ns,8
+wmsp_125_rev12,power_mw,62.6518
+wmsp_125_rev12,setup_slack_ns,0.198579
+wmsp_125_rev12,synth_cells,42665
+wmsp_125_rev12,timed_endpoints,120901
+wmsp_125_rev12,wire_length_um,4.09784e+06
+wmsp_125_spares,bench_frame_cycles,4473
+wmsp_125_spares,cell_area_um2,955282
+wmsp_125_spares,core_area_um2,4.75611e+06
+wmsp_125_spares,die_area_um2,8.80362e+06
+wmsp_125_spares,excepted_endpoints,37952
+wmsp_125_spares,exceptions,21
+wmsp_125_spares,hold_slack_ns,0.047214
+wmsp_125_spares,max_delays_ns,8
+wmsp_125_spares,multicycles,5
+wmsp_125_spares,period_ns,8
+wmsp_125_spares,power_mw,62.6384
+wmsp_125_spares,setup_slack_ns,0.198579
+wmsp_125_spares,synth_cells,42499
+wmsp_125_spares,timed_endpoints,120901
+wmsp_125_spares,wire_length_um,4.09258e+06
 wmsp_rev11,bench_frame_cycles,4473
 wmsp_rev11,cell_area_um2,923379
 wmsp_rev11,core_area_um2,4.75611e+06

@@ -1,0 +1,132 @@
+Spare base and revision 1.2 runs
+================================
+
+The spare base is the 125 MHz grade's netlist laid out again with 59 groups
+of spare cells and with decap cells in the fill. Revision 1.2 is a
+metal-only ECO on it that adds the output stall flag ``ERRORS[4]`` and reads
+``REVISION`` 0x0102. The plan is in ``doc/plan.rst`` (Spare base, Revision
+1.2 ECO). Runs SB1 and M1 to M2 were made in a working tree on top of the
+commits named; the release run of all five configurations is R5.
+
+Runs
+----
+
+==== ========== ============================================ ============ ============ ===================================================
+run  commit     what                                         setup (ns)   hold (ns)    outcome
+==== ========== ============================================ ============ ============ ===================================================
+SB1  5712287    spare base, sign-off with --record           +0.199       +0.047       SIGNOFF PASS, 30 checks; every project check passed
+M1   0735324    revision 1.2, first route in the layout      +0.199       +0.047       stopped: 47 nets differed from the base, 33 planned
+M2   8e68c25    changed nets routed with the others held     +0.199       +0.047       sign-off with --record: 29 passed, goals failed on
+                                                                                       cells_removed 1; 33 nets rerouted as planned
+M3   (tree)     the emptied tie net kept on its tie cell     --           --           see the release run
+==== ========== ============================================ ============ ============ ===================================================
+
+Setup and hold are sign-off's worst over every mode and corner for SB1 and
+M2, and the ECO timing round's for M1.
+
+SB1: the spare base
+-------------------
+
+The spare fabric took 59 groups of 26 cells: 1,534 cells and 17,984 um2, or
+1.9% of the standard-cell area of the grade (run G5, 933,639 um2). Each group
+holds two ``inv_2``, ``buf_2``, ``buf_4``, ``dlygate4sd3_1``, ``nand2``,
+``nor2``, ``nand3``, ``nor3``, ``nand4``, ``nor4``, ``and2``, ``or2``,
+``a21o``, ``a21oi``, ``o21ai``, ``xor2``, ``mux2`` and ``sdfrbpq_1``, with six
+``tielo`` and one ``tiehi``. ``make spares-report`` put every cell of every
+unit within 366 um of a group (``u_feat2``), and half of each unit's cells
+within 170 um. Sign-off's structure check found nothing in the spare cells,
+since their outputs are open, so nothing is listed under ``[[allow]]``.
+The first run listed one entry for constant outputs of ``spare_*`` and
+failed on it as matching nothing.
+
+The route stage placed 158,228 decap cells (147,501 ``decap_8`` and 10,721
+``decap_4``, 1,951,189 um2) before the detailed route, which ended with no
+violation. Sign-off's DRC passed on the whole die, so no Metal1 spacing
+fault stands next to a decap cell (``runs/decap.rst`` has the trial that
+tested the old reason for leaving them out).
+
+====================================== ================ ================
+figure                                 G5 (grade)       SB1 (spare base)
+====================================== ================ ================
+setup, worst of every mode and corner  +0.230 ns        +0.199 ns
+hold, worst of every mode and corner   +0.035 ns        +0.047 ns
+functional power at 125 MHz            63.15 mW         62.64 mW
+static IR drop, functional             0.36%            0.40% (4.86 mV)
+static IR drop, shift at 1.25 times    0.38%            0.42%
+cell area (no fill, decap or tap)      933,639 um2      955,282 um2
+utilization, placed and routed         54.4%, 55.2%     54.7%, 55.6%
+core_clk insertion and skew            2.674, 0.122 ns  2.945, 0.188 ns
+SRAM to capture flop skew              0.068 ns         0.072 ns
+hold buffers                           1.86%            1.93%
+chains                                 2035/2037/2108/1959, the same
+wire length                            4,056,662 um     4,092,584 um
+====================================== ================ ================
+
+The worst setup path is again an SRAM read of the label maps
+(``u_lmap1.a_rdata[7]``). The hold-buffer count takes the cells by master, so
+it includes the 59 spare delay cells (963 um2, 0.1 point). The flow's routed
+stage was within 0.042 ns of sign-off on its ten worst setup and ten worst
+hold endpoints (``make spares-stage-paths``; setup within 0.013 ns).
+
+M1: the router moved other nets
+-------------------------------
+
+The first version of ``flow/eco12.tcl`` joined the spares, destroyed the
+wires of the changed nets and ran the incremental global route and the
+detailed route on the whole layout, as revision 1.1's ECO does. The route
+ended clean, but the finished DEF differed from the spare base's in 47
+nets against the 33 planned. The 14 others, among them the clock net
+``clknet_6_2__f__00759_``, had been ripped up and rerouted where the new
+wires crossed them. An earlier trial of the same version had loaded the
+FIFO full net directly from a gate 630 um away, which put 0.094 pF on a
+``nand4_1`` and left the output FIFO's write data at -0.299 ns; each of the
+three nets read is now tapped by a spare ``buf_4`` beside its driver.
+
+M2: changed nets routed alone
+-----------------------------
+
+The ECO now writes the edited netlist with the changed nets unrouted, and a
+second session reads that DEF, turns the other 54,923 routed nets into
+special wires (926,567 shapes), which the router keeps as they are, and
+routes the 32 nets (``flow/eco12_route.tcl``). Their entries are spliced
+into the edited DEF. The route ended with no violation and the antenna
+check found none. The finished DEF differs from the spare base's in exactly
+33 nets, on Metal1 to Metal5 and Via1 to Via4.
+
+Sign-off of M2 passed every check but the goals, with the frozen check's
+base layers unchanged and 33 nets rerouted against the 33 planned::
+
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail cells_removed: 1 (at most 0)
+
+The one cell was ``spare_22_tie_low_3``. Its net lost every load and was
+removed with its wire, which left the tie cell in place but with no
+connection, and sign-off counts such a cell as removed. The ECO now keeps
+that net on its tie cell without a wire, so the count of changed nets
+stays 33 and no cell is left unconnected.
+
+The timing round (sign-off's parasitics of SB1, the changed nets extracted
+with the kit's rules) read::
+
+   eco-timing: func slow setup 0.199 ns hold 0.228 ns
+   eco-timing: func fast setup 4.098 ns hold 0.047 ns
+   eco-timing: shift slow setup 1.403 ns hold 0.228 ns
+   eco-timing: shift fast setup 5.787 ns hold 0.048 ns
+
+mbist and capture read as func and shift. The new read path from
+``cmd_addr[2]`` to ``read_data_hold[1]`` has 0.047 ns of hold at the fast
+corner in shift mode, as revision 1.1's did before its delay cell; no delay
+cell was needed, since nothing failed.
+
+The out_stall flop
+------------------
+
+The plan for a new flag was a spare scan flop stitched into the nearest
+chain by metal. The grade's synthesis keeps every register of the
+RTL, and in revision 1.1 ``errors[4]`` is a scanned flop that only clears
+(``u_core.u_spi_regs.errors[4]``, position 921 of chain 3, after
+``bist_ctrl[6]``). The
+change therefore joins the stall to that flop's data input, and the chain map
+of revision 1.2 equals the spare base's (``make rev12-chain-map``). No spare
+flop was stitched, so that step of the fabric's use is not exercised by this
+revision.
