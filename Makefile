@@ -79,37 +79,34 @@ gates-selftest: $(FLOW_BUILD)/3_place.odb
 	    grep '^gates: FAIL' $(GATES_DIR)/selftest/func.log; echo "gates-selftest: PASS, the bad input failed"; \
 	fi
 
-# Rebuild every result from the RTL to the GDS, then run three parts side by
+# Rebuild every result from the RTL to the GDS, then run two parts side by
 # side. The first is release 1.0's whole sign-off, the project's own checks
 # and the IR maps on that layout, and then the revision 1.1 ECO on it with
 # its sign-off, checks and maps; the ECO's timing round reads release 1.0's
 # sign-off parasitics, so it follows that run, and runs even where release
-# 1.0 has failed a check. The second is the 125 MHz grade's layout, sign-off,
-# checks, maps and stage comparison. The third is the grade's spare base with
-# the same, and then revision 1.2 on it, whose timing round reads the spare
-# base's sign-off parasitics. The grade's synthesis, which the second and
-# third parts share, is made first. Each of the last two parts prints its log
-# when it ends.
+# 1.0 has failed a check. The second is the 125 MHz layouts one after the
+# other, each with its sign-off, checks, maps and stage comparison: the
+# grade, its spare base, whose layout is made during the grade's sign-off,
+# and revision 1.2 on the spare base, whose timing round reads the spare
+# base's sign-off parasitics. Three sign-off runs at
+# once outgrew the machine's 47 GB (the spare base's alone holds 11 GB), so
+# no more than two run together. The second part prints its log when it
+# ends.
 signoff: gds views eco-src grade-synth grade-liberty
-	@status=0; $(MAKE) -j3 -k signoff-release signoff-grade signoff-spares || status=1; exit $$status
+	@status=0; $(MAKE) -j2 -k signoff-release signoff-125 || status=1; exit $$status
 
-.PHONY: signoff-release signoff-grade signoff-spares
+.PHONY: signoff-release signoff-125
 signoff-release:
 	@status=0; $(MAKE) -j1 -k signoff-run checks ir-maps || status=1; \
 	    $(MAKE) -j1 eco-signoff || status=1; exit $$status
 
-signoff-grade:
+signoff-125:
 	@mkdir -p $(GRADE_BUILD)
-	@echo "grade: layout, sign-off and checks of the 125 MHz grade, log in $(GRADE_BUILD)/signoff.log"
-	@$(MAKE) -j1 grade-signoff > $(GRADE_BUILD)/signoff.log 2>&1; status=$$?; \
+	@echo "grade: the 125 MHz grade, spare base and revision 1.2, log in $(GRADE_BUILD)/signoff.log"
+	@status=0; $(MAKE) -j2 -k grade-signoff spares-views > $(GRADE_BUILD)/signoff.log 2>&1 || status=1; \
+	    $(MAKE) -j1 spares-signoff >> $(GRADE_BUILD)/signoff.log 2>&1 || status=1; \
+	    $(MAKE) -j1 rev12-signoff >> $(GRADE_BUILD)/signoff.log 2>&1 || status=1; \
 	    cat $(GRADE_BUILD)/signoff.log; exit $$status
-
-signoff-spares:
-	@mkdir -p $(SPARES_BUILD)
-	@echo "spares: spare base and revision 1.2, sign-off and checks, log in $(SPARES_BUILD)/signoff.log"
-	@status=0; $(MAKE) -j1 spares-signoff > $(SPARES_BUILD)/signoff.log 2>&1 || status=1; \
-	    $(MAKE) -j1 rev12-signoff >> $(SPARES_BUILD)/signoff.log 2>&1 || status=1; \
-	    cat $(SPARES_BUILD)/signoff.log; exit $$status
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -D synth=$(SYNTH_DIR) --out build/signoff/wmsp $(SIGNOFF_FLAGS)
