@@ -34,6 +34,10 @@ G1   369216a  1     grade     +0.253   0.000    -0.712   --       0     0.934 mm
 G4   efcde66  1     grade     +0.237   0.000    +0.042   --       0     --                    grade125.rst, tree on release 1.0's placement, 3 checks failed
 G5   05a3b26  1     grade     +0.230   0.000    +0.035   --       0     0.934 mm2, 55%         grade125.rst, SIGNOFF PASS, 125 MHz grade
 R4   c7a6a97  1     release   +0.230   0.000    +0.035   --       0     0.934 mm2, 55%         grade125.rst, SIGNOFF PASS all three, release 1.2
+SB1  5712287  1     spares    +0.199   0.000    +0.047   --       0     0.955 mm2, 56%         spares-rev12.rst, SIGNOFF PASS, spare base, record written
+M2   8e68c25  1     ECO       +0.199   0.000    +0.047   --       0     0.955 mm2, 56%         spares-rev12.rst, revision 1.2, goals failed (cells_removed 1)
+R5   ebab9bf  1     release   +0.199   0.000    +0.047   --       0     0.955 mm2, 56%         spares-rev12.rst, four SIGNOFF PASS, spare base killed for memory
+R5b  ebab9bf  1     sign-off  +0.199   0.000    +0.047   --       0     0.955 mm2, 56%         spares-rev12.rst, SIGNOFF PASS, spare base on R5's layout
 ==== ======== ===== ========= ======== ======== ======== ======== ===== ===================== ==============================
 
 Commands of a placement run, from the project's root (build/ is a link to a

@@ -175,6 +175,37 @@ The shift check read VDD 3.68 mV and VSS 3.06 mV at its power, 0.38% at
    * - .. image:: ir_g125_shift_VDD.png
      - .. image:: ir_g125_shift_VSS.png
 
+Spare base and revision 1.2
+---------------------------
+
+The spare base has its own placement in the same grid and feed points, with
+decap cells in the fill. Release run R5 (commit ebab9bf) gave these maps;
+sign-off's ir check read 0.40% (VDD 4.86 mV) on the spare base in run R5b
+and 0.41% on revision 1.2 in R5, whose metal-only change leaves the drops
+as they were::
+
+   ir-maps: func VDD worst drop 4.86 mV (0.405% of 1.2 V)
+   ir-maps: func VSS worst drop 3.34 mV (0.278% of 1.2 V)
+   ir-maps: shift VDD worst drop 3.93 mV (0.328% of 1.2 V)
+   ir-maps: shift VSS worst drop 2.86 mV (0.238% of 1.2 V)
+
+The shift check read 0.42% at 1.25 times the shift power on both layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare base, functional VDD
+     - Revision 1.2, functional VDD
+   * - .. image:: ir_spares_func_VDD.png
+     - .. image:: ir_rev12_func_VDD.png
+   * - Spare base, shift VDD
+     - Revision 1.2, shift VDD
+   * - .. image:: ir_spares_shift_VDD.png
+     - .. image:: ir_rev12_shift_VDD.png
+
+The VSS maps are ``ir_spares_func_VSS.png``, ``ir_spares_shift_VSS.png``,
+``ir_rev12_func_VSS.png`` and ``ir_rev12_shift_VSS.png``.
+
 Changes to the shift check
 --------------------------
 

@@ -6,9 +6,118 @@ Every release of the chip is signed off by one uninterrupted
 linked to an empty folder. Each table below gives the targets of an earlier
 release against its release run, with the commit and run behind every
 figure. The project checks' figures come from the same layout as sign-off's.
-The newest release, 1.2 at commit c7a6a97 with run R4, is given in the
-`README <../README.md>`__, and every run is listed in
+The newest release is given in the `README <../README.md>`__, and every run is listed in
 `README.rst <README.rst>`__.
+
+Release 1.2: commit c7a6a97, run R4
+-----------------------------------
+
+Release 1.2 is commit c7a6a97, signed off by release run R4
+(`signoff-R4.txt <signoff-R4.txt>`__). It holds release 1.0 and revision
+1.1 at 118 MHz and the 125 MHz grade, and all three ended **SIGNOFF PASS**
+at the release bars with every project check passed. The grade's runs are
+in `grade125.rst <grade125.rst>`__.
+
+.. list-table:: The 125 MHz grade against run R4
+   :header-rows: 1
+   :widths: 22 24 38 16
+
+   * - target
+     - specification
+     - measured (125 MHz grade)
+     - commit, run
+   * - sign-off at release
+     - SIGNOFF PASS with --release, all three configurations
+     - release 1.0: SIGNOFF PASS, 30 checks, record 17 of 17; revision 1.1: SIGNOFF PASS, 31 checks, goals 7 of 7; 125 MHz grade: SIGNOFF PASS, 31 checks, record 17 of 17
+     - c7a6a97, R4
+   * - earlier sign-off of the grade
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks, with --record
+     - 05a3b26, G5
+   * - setup, every mode, slow corner, 5% OCV
+     - slack >= 0 at 8.0 ns
+     - +0.230 ns func and mbist (SRAM read to capture flop), +1.351 ns shift and capture
+     - c7a6a97, R4
+   * - hold, every mode, every corner
+     - slack >= 0
+     - +0.035 ns (fast corner)
+     - c7a6a97, R4
+   * - flow against sign-off, ten worst setup and ten worst hold endpoints
+     - within 0.05 ns after detailed routing
+     - within 0.029 ns (setup within 0.012 ns)
+     - c7a6a97, R4; 05a3b26, G5
+   * - pins and outline
+     - release 1.0's ports, pins, pin order and outline
+     - unchanged (frozen check against release 1.0's final DEF)
+     - c7a6a97, R4
+   * - die outline
+     - at most 8,803,700 um2
+     - 2966.88 x 2967.30 um, 8,803,623 um2
+     - c7a6a97, R4
+   * - frame time, dense 10 kHz workload
+     - <= 11,800 cycles
+     - 4,473 cycles at 8.0 ns
+     - c7a6a97, R4
+   * - cell instances
+     - about 43,000; ceiling 60,000
+     - 42,499 synthesized
+     - c7a6a97, R4
+   * - utilization
+     - 53% at RTL freeze
+     - 54.4% placed, 55.2% routed
+     - c7a6a97, R4
+   * - core_clk insertion from the pad, slow
+     - <= 3.5 ns
+     - 2.674 ns
+     - c7a6a97, R4
+   * - core_clk skew, slow
+     - <= 0.6 ns
+     - 0.122 ns; SRAM to its capture flops at most 0.068 ns
+     - c7a6a97, R4
+   * - clock-path transition, every mode and corner
+     - <= 0.25 ns
+     - pass, 0.216 ns worst (spi_sclk pad, slow)
+     - c7a6a97, R4
+   * - functional power at 125 MHz
+     - reported
+     - 63.15 mW
+     - c7a6a97, R4
+   * - static IR drop, functional workload
+     - <= 1.6% at its own power
+     - 0.36% (VDD 4.33 mV), VSS 0.32%
+     - c7a6a97, R4
+   * - static IR drop, random-fill shift
+     - <= 2% at 1.25 times its power
+     - 0.38%
+     - c7a6a97, R4
+   * - hold buffers
+     - < 10% of cell area
+     - 1.86%
+     - c7a6a97, R4
+   * - shift group balance
+     - no group over 30%
+     - 24.1% to 25.9%
+     - c7a6a97, R4
+   * - scan and BIST on the final netlist
+     - every chain, BIST pass
+     - 4 chains of 2035/2037/2108/1959 shift, BIST pass, reset pass on RTL and netlist
+     - c7a6a97, R4
+   * - test-mode capture on the final netlist
+     - one capture edge per group
+     - one capture edge per group, 8,139 flops captured once
+     - c7a6a97, R4
+   * - RTL check
+     - every register paired
+     - 7 of 7 items pass; 33 of 27,848 compare points rest on 20,000 random cycles, the rest proved
+     - c7a6a97, R4
+   * - coverage
+     - 90% lines and branches
+     - 99.25% lines, 97.64% branches
+     - c7a6a97, R4
+   * - mutants
+     - 26 of 30, 14 of 20 control
+     - 28 of 30, 14 of 20
+     - c7a6a97, R4
 
 Revision 1.1: commit b6c690e, run R3
 ------------------------------------

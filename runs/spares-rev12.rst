@@ -5,7 +5,7 @@ The spare base is the 125 MHz grade's netlist laid out again with 59 groups
 of spare cells and with decap cells in the fill. Revision 1.2 is a
 metal-only ECO on it that adds the output stall flag ``ERRORS[4]`` and reads
 ``REVISION`` 0x0102. The plan is in ``doc/plan.rst`` (Spare base, Revision
-1.2 ECO). Runs SB1 and M1 to M2 were made in a working tree on top of the
+1.2 ECO). Runs SB1 and M1 to M3 were made in a working tree on top of the
 commits named; the release run of all five configurations is R5.
 
 Runs
@@ -18,11 +18,14 @@ SB1  5712287    spare base, sign-off with --record           +0.199       +0.047
 M1   0735324    revision 1.2, first route in the layout      +0.199       +0.047       stopped: 47 nets differed from the base, 33 planned
 M2   8e68c25    changed nets routed with the others held     +0.199       +0.047       sign-off with --record: 29 passed, goals failed on
                                                                                        cells_removed 1; 33 nets rerouted as planned
-M3   (tree)     the emptied tie net kept on its tie cell     --           --           see the release run
+M3   309b424    the emptied tie net kept on its tie cell     --           --           frozen and goals only: 0 cells removed, 33 nets
+R5   ebab9bf    release run of all five configurations       +0.199       +0.047       four SIGNOFF PASS; the spare base's sign-off was
+                                                                                       killed for memory (below)
+R5b  ebab9bf    spare base sign-off on R5's layout           +0.199       +0.047       SIGNOFF PASS at the release bars, 31 checks
 ==== ========== ============================================ ============ ============ ===================================================
 
-Setup and hold are sign-off's worst over every mode and corner for SB1 and
-M2, and the ECO timing round's for M1.
+Setup and hold are sign-off's worst over every mode and corner for SB1,
+M2, R5 (revision 1.2) and R5b, and the ECO timing round's for M1.
 
 SB1: the spare base
 -------------------
@@ -58,7 +61,7 @@ utilization, placed and routed         54.4%, 55.2%     54.7%, 55.6%
 core_clk insertion and skew            2.674, 0.122 ns  2.945, 0.188 ns
 SRAM to capture flop skew              0.068 ns         0.072 ns
 hold buffers                           1.86%            1.93%
-chains                                 2035/2037/2108/1959, the same
+chain lengths, chains 0 to 3           2035 ... 1959    the same
 wire length                            4,056,662 um     4,092,584 um
 ====================================== ================ ================
 
@@ -130,3 +133,49 @@ change therefore joins the stall to that flop's data input, and the chain map
 of revision 1.2 equals the spare base's (``make rev12-chain-map``). No spare
 flop was stitched, so that step of the fabric's use is not exercised by this
 revision.
+
+Release run R5
+--------------
+
+Release run R5 was one ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of ebab9bf with ``build/`` linked to an empty folder. It took 157
+minutes and ended with make's exit status 2 (``signoff-R5.txt``).
+
+* Release 1.0, revision 1.1 and the 125 MHz grade rebuilt with the final DEF
+  checksums of R1, R3 and R4 and ended **SIGNOFF PASS** with their records,
+  every project check passing, as in R4.
+* The spare base rebuilt with the final DEF of SB1 (sha256 abcd47ee). Every
+  project check passed on it, with its IR maps and the stage comparison
+  (within 0.042 ns). Its sign-off passed 23 checks and was then killed::
+
+     PASS  gatesim      24 of 24 items passed, 1152 s
+     make[3]: *** [grade/spares.mk:33: spares-signoff-run] Killed
+
+  The kernel log names the sign-off's own process (11.3 GB resident), killed
+  when three sign-offs, those of release 1.0, the grade and the spare base,
+  ran at once on the machine's 47 GB. The spare base's decap cells make its
+  database the largest of the five.
+* Revision 1.2 was made on the rebuilt spare base with the same final DEF as
+  M3 and ended **SIGNOFF PASS** at the release bars, 31 checks, with the
+  frozen base layers, goals 7 of 7 (0 cells added, removed, moved or
+  resized, 33 nets rerouted of at most 33) and its record of 17 figures. Its
+  timing round agreed with sign-off within 0.008 ns on the ten worst setup
+  endpoints, its chain map equals the spare base's, and every project check
+  passed on it.
+
+Run R5b then ran the spare base's sign-off alone in the same clone, on the
+layout that R5 had built, with ``--release``: **SIGNOFF PASS**, 31 checks,
+record 17 of 17, in 35 minutes. ``make signoff`` now runs the grade, the
+spare base and revision 1.2 one after the other beside release 1.0 and
+revision 1.1 (commit b181e64), so that no more than two sign-offs run at
+once. An uninterrupted release run with that change has not been made.
+
+====================================== ================ ================ ==================
+figure                                 G5 (grade)       spare base (R5b) revision 1.2 (R5)
+====================================== ================ ================ ==================
+setup, worst of every mode and corner  +0.230 ns        +0.199 ns        +0.199 ns
+hold, worst of every mode and corner   +0.035 ns        +0.047 ns        +0.047 ns
+functional power at 125 MHz            63.15 mW         62.64 mW         62.65 mW
+static IR drop, functional (VDD)       0.36%            0.40%            0.41%
+coverage, lines and branches           99.25, 97.64%    99.25, 97.64%    99.25, 97.76%
+====================================== ================ ================ ==================
