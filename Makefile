@@ -52,7 +52,7 @@ model-check:
 
 # Landing checks
 ci: model-check bench eco-bench eco-bench-selftest grade-bench rev12-bench rev12-bench-selftest \
-	spares-report-selftest eco-paths-selftest stage-paths-selftest test-mode test-mode-selftest \
+	spares-report-selftest eco-paths-selftest stage-paths-selftest hold-compare-selftest test-mode test-mode-selftest \
 	place gates gates-selftest check-floorplan equiv-placed early
 
 # Fail on a constraint that matches nothing, an unconstrained endpoint,

@@ -1191,8 +1191,12 @@ sign-off, because their repairs aim at a 0.1 ns margin on
 estimated wires and the routed clock tree spreads further than its
 estimate. That margin is what leaves hold positive after routing. What
 still differs after routing is on three hold endpoints of the BIST paths,
-by 0.027 to 0.029 ns; the flow times both corners in one session and
-sign-off one corner a session.
+by 0.027 to 0.029 ns. It comes from the clock trunk, whose 0.4 um wires
+sign-off extracts with the resistance of the rules' 0.2 um width, about 1.6
+times the drawn value; the number of corners in a session changes nothing
+(``runs/extraction.rst``). ``make grade-hold-compare`` times every hold
+endpoint of the four modes with the flow's parasitics and fails on one
+below zero.
 
 
 Spare base

@@ -72,3 +72,36 @@ stage-paths-selftest:
 	    python3 flow/stage_paths.py compare $(STAGE_PATHS_CASE)/endpoints.tsv \
 	    $(foreach stage,place cts grt route_off,$(STAGE_PATHS_CASE)/$(stage).tsv) $(STAGE_PATHS_BOUND_NS),\
 	    ^stage-paths: FAIL)
+
+# Hold slack of every endpoint that sign-off timed at the fast corner, in
+# every mode, with the flow's parasitics beside sign-off's; a miss where an
+# endpoint has negative hold slack with the flow's parasitics or could not be
+# timed. Sign-off extracts the clock trunk's double-width wires at the
+# single width of its rule table (runs/extraction.rst), so this is the hold
+# check at the drawn width. It serves the layouts whose stages extract with
+# sign-off's rules and write corner parasitics (the 125 MHz grade and its
+# spare base); release 1.0's stages do neither, and it stops there with a
+# missing input.
+HOLD_COMPARE_FLOW ?= $(FLOW_BUILD)
+HOLD_COMPARE_SIGNOFF ?= build/signoff/wmsp/timing
+HOLD_COMPARE_DIR = $(HOLD_COMPARE_FLOW)/hold_compare
+.PHONY: hold-compare hold-compare-selftest
+hold-compare:
+	@mkdir -p $(HOLD_COMPARE_DIR)
+	@python3 flow/hold_compare.py endpoints $(HOLD_COMPARE_SIGNOFF) $(HOLD_COMPARE_DIR)/endpoints.tsv
+	@echo "hold-compare: timing the endpoints, log in $(HOLD_COMPARE_DIR)/hold_compare.log"
+	@HOLD_COMPARE_LAYOUT=$(HOLD_COMPARE_FLOW) HOLD_COMPARE_ENDPOINTS=$(HOLD_COMPARE_DIR)/endpoints.tsv \
+	    HOLD_COMPARE_OUT=$(HOLD_COMPARE_DIR)/joined.tsv \
+	    $(PNR) flow/hold_compare.tcl > $(HOLD_COMPARE_DIR)/hold_compare.log 2>&1 || \
+	    { tail -n 10 $(HOLD_COMPARE_DIR)/hold_compare.log; echo "hold-compare: FAIL, the session stopped"; exit 1; }
+	@grep -q '^hold-compare: timed ' $(HOLD_COMPARE_DIR)/hold_compare.log || \
+	    { tail -n 10 $(HOLD_COMPARE_DIR)/hold_compare.log; echo "hold-compare: FAIL, the session ended early"; exit 1; }
+	@python3 flow/hold_compare.py compare $(HOLD_COMPARE_DIR)/joined.tsv | \
+	    tee $(HOLD_COMPARE_DIR)/hold_compare.txt; exit $${PIPESTATUS[0]}
+
+# See the comparison fail on a table with one endpoint below zero
+HOLD_COMPARE_CASE = tests/cases/checks/hold_compare
+hold-compare-selftest:
+	$(call expect_failure,hold-compare,\
+	    python3 flow/hold_compare.py compare $(HOLD_COMPARE_CASE)/negative.tsv,\
+	    ^hold-compare: FAIL.*miss hold)

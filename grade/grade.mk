@@ -17,7 +17,7 @@ GRADE_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pattern
 include tools/grade_synth.mk
 
 .PHONY: grade-src grade-liberty grade-place grade-cts grade-grt grade-route grade grade-views \
-	grade-signoff-run grade-checks grade-ir-maps grade-stage-paths grade-signoff grade-bench
+	grade-signoff-run grade-checks grade-ir-maps grade-stage-paths grade-hold-compare grade-signoff grade-bench
 
 grade-src: $(GRADE_SRC)/design.json
 
@@ -87,6 +87,10 @@ GRADE_SIGNOFF_TIMING ?= build/signoff/wmsp_125/timing/func
 grade-stage-paths:
 	@$(GRADE_MAKE) stage-paths STAGE_PATHS_FLOW=$(GRADE_FLOW) \
 	    STAGE_PATHS_SIGNOFF=$(GRADE_SIGNOFF_TIMING)
+
+# Hold of every endpoint with the flow's parasitics beside sign-off's
+grade-hold-compare:
+	@$(GRADE_MAKE) hold-compare HOLD_COMPARE_FLOW=$(GRADE_FLOW) HOLD_COMPARE_SIGNOFF=build/signoff/wmsp_125/timing
 
 # The grade from synthesis to its sign-off, checks and maps
 grade-signoff: grade-views

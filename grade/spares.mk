@@ -7,7 +7,7 @@ SPARES_FLOW = $(SPARES_BUILD)/flow
 SPARES_DECAP = sg13g2_decap_8 sg13g2_decap_4
 
 .PHONY: spares-place spares-cts spares-grt spares-route spares spares-views spares-signoff-run \
-	spares-checks spares-ir-maps spares-stage-paths spares-signoff spares-report spares-report-selftest
+	spares-checks spares-ir-maps spares-stage-paths spares-hold-compare spares-signoff spares-report spares-report-selftest
 
 # The grade's settings with the spare fabric and decap cells added
 SPARES_FLOW_VARS = $(filter-out FLOW_BUILD=%,$(GRADE_FLOW_VARS)) FLOW_BUILD=$(SPARES_FLOW) \
@@ -44,6 +44,11 @@ SPARES_SIGNOFF_TIMING ?= build/signoff/wmsp_125_spares/timing/func
 spares-stage-paths:
 	@$(SPARES_MAKE) stage-paths STAGE_PATHS_FLOW=$(SPARES_FLOW) \
 	    STAGE_PATHS_SIGNOFF=$(SPARES_SIGNOFF_TIMING)
+
+# Hold of every endpoint with the flow's parasitics beside sign-off's
+spares-hold-compare:
+	@$(SPARES_MAKE) hold-compare HOLD_COMPARE_FLOW=$(SPARES_FLOW) \
+	    HOLD_COMPARE_SIGNOFF=build/signoff/wmsp_125_spares/timing
 
 # Spare cells by master, decap cells, and each unit's distance to a group
 SPARES_LEF = $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef

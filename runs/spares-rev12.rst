@@ -69,7 +69,9 @@ The worst setup path is again an SRAM read of the label maps
 (``u_lmap1.a_rdata[7]``). The hold-buffer count takes the cells by master, so
 it includes the 59 spare delay cells (963 um2, 0.1 point). The flow's routed
 stage was within 0.042 ns of sign-off on its ten worst setup and ten worst
-hold endpoints (``make spares-stage-paths``; setup within 0.013 ns).
+hold endpoints (``make spares-stage-paths``; setup within 0.013 ns). The
+hold difference comes from sign-off's extraction of the clock trunk's wide
+wires (``runs/extraction.rst``).
 
 M1: the router moved other nets
 -------------------------------

@@ -86,9 +86,14 @@ Open:
 - The 125 MHz layouts' margins are +0.199 to +0.230 ns setup on the label
   maps' SRAM reads and +0.035 to +0.047 ns hold at the fast corner. Clocking
   the SRAMs earlier was not tried.
-- On a few hold endpoints of the grade and the spare base the flow reads up to
-  0.042 ns more slack than sign-off, inside the 0.05 ns bound. The cause was
-  not traced.
+- Sign-off extracts the clock trunk's double-width wires at the resistance of
+  the default width (1.6 times the drawn value on the longest trunk net), so
+  its hold differs from the flow's by -0.128 to +0.052 ns on single endpoints
+  of the 125 MHz layouts ([runs/extraction.rst](runs/extraction.rst)). No
+  sign-off check fails on it; `make spares-hold-compare` and
+  `make grade-hold-compare` time all 104,170 hold endpoints at the drawn width
+  and passed (worst +0.058 and +0.038 ns, build of 523735e). Release 1.0 and
+  revision 1.1 were not compared.
 - The release layouts keep plain fill; only the spare base and revision 1.2
   hold decap cells.
 - Two mutation survivors are not answered (the free-label SRAM's read data and
