@@ -1265,7 +1265,9 @@ layouts keep plain fill so that they rebuild as signed off. The spare base
 places ``sg13g2_decap_8`` and ``sg13g2_decap_4`` in every free gap of four
 sites or more before the detailed route, so that the router sees their
 Metal1, and ``sg13g2_fill_2`` and ``sg13g2_fill_1`` in the narrower gaps:
-158,228 decap cells and 1,951,276 um2.
+158,228 decap cells and 1,951,276 um2 as placed, of which 158,222 and
+1,951,189 um2 remain in the final layout once the route stage's antenna
+repair has placed its diodes.
 
 
 Revision 1.2 ECO

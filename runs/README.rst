@@ -38,6 +38,8 @@ SB1  5712287  1     spares    +0.199   0.000    +0.047   --       0     0.955 mm
 M2   8e68c25  1     ECO       +0.199   0.000    +0.047   --       0     0.955 mm2, 56%         spares-rev12.rst, revision 1.2, goals failed (cells_removed 1)
 R5   ebab9bf  1     release   +0.199   0.000    +0.047   --       0     0.955 mm2, 56%         spares-rev12.rst, four SIGNOFF PASS, spare base killed for memory
 R5b  ebab9bf  1     sign-off  +0.199   0.000    +0.047   --       0     0.955 mm2, 56%         spares-rev12.rst, SIGNOFF PASS, spare base on R5's layout
+R6   523735e  1     release   --       --       --       --       --    --                    spares-rev12.rst, stopped by a machine shutdown
+R7   e9cd957  1     release   +0.199   0.000    +0.047   --       0     0.955 mm2, 56%         spares-rev12.rst, SIGNOFF PASS all five, release 1.3
 ==== ======== ===== ========= ======== ======== ======== ======== ===== ===================== ==============================
 
 Commands of a placement run, from the project's root (build/ is a link to a

@@ -179,10 +179,11 @@ Spare base and revision 1.2
 ---------------------------
 
 The spare base has its own placement in the same grid and feed points, with
-decap cells in the fill. Release run R5 (commit ebab9bf) gave these maps;
-sign-off's ir check read 0.40% (VDD 4.86 mV) on the spare base in run R5b
-and 0.41% on revision 1.2 in R5, whose metal-only change leaves the drops
-as they were::
+decap cells in the fill. Release run R5 (commit ebab9bf) gave these maps,
+and release run R7 (commit e9cd957) wrote them again byte for byte;
+sign-off's ir check read 0.40% (VDD 4.86 mV) on the spare base and 0.41% on
+revision 1.2 in R7 (as in runs R5b and R5), whose metal-only change leaves
+the drops as they were::
 
    ir-maps: func VDD worst drop 4.86 mV (0.405% of 1.2 V)
    ir-maps: func VSS worst drop 3.34 mV (0.278% of 1.2 V)

@@ -6,7 +6,7 @@ of spare cells and with decap cells in the fill. Revision 1.2 is a
 metal-only ECO on it that adds the output stall flag ``ERRORS[4]`` and reads
 ``REVISION`` 0x0102. The plan is in ``doc/plan.rst`` (Spare base, Revision
 1.2 ECO). Runs SB1 and M1 to M3 were made in a working tree on top of the
-commits named; the release run of all five configurations is R5.
+commits named; the release run of all five configurations is R7.
 
 Runs
 ----
@@ -22,10 +22,14 @@ M3   309b424    the emptied tie net kept on its tie cell     --           --    
 R5   ebab9bf    release run of all five configurations       +0.199       +0.047       four SIGNOFF PASS; the spare base's sign-off was
                                                                                        killed for memory (below)
 R5b  ebab9bf    spare base sign-off on R5's layout           +0.199       +0.047       SIGNOFF PASS at the release bars, 31 checks
+R6   523735e    release run of all five configurations       --           --           stopped when the machine was shut down (below)
+R7   e9cd957    release run of all five configurations       +0.199       +0.047       SIGNOFF PASS on all five; every project check
+                                                                                       passed on all five layouts (below)
 ==== ========== ============================================ ============ ============ ===================================================
 
 Setup and hold are sign-off's worst over every mode and corner for SB1,
-M2, R5 (revision 1.2) and R5b, and the ECO timing round's for M1.
+M2, R5 (revision 1.2), R5b and R7 (revision 1.2), and the ECO timing
+round's for M1.
 
 SB1: the spare base
 -------------------
@@ -42,9 +46,12 @@ since their outputs are open, so nothing is listed under ``[[allow]]``.
 The first run listed one entry for constant outputs of ``spare_*`` and
 failed on it as matching nothing.
 
-The route stage placed 158,228 decap cells (147,501 ``decap_8`` and 10,721
-``decap_4``, 1,951,189 um2) before the detailed route, which ended with no
-violation. Sign-off's DRC passed on the whole die, so no Metal1 spacing
+The route stage placed 158,228 decap cells (1,951,276 um2) before the
+detailed route, which ended with no violation. The final DEF holds 158,222
+(147,501 ``decap_8`` and 10,721 ``decap_4``, 1,951,189 um2): the same stage's
+antenna repair put 13 diodes into the placed rows after the decap cells,
+which accounts for the six fewer (counted in the final DEF of run R7; the
+cells that gave way were not traced one by one). Sign-off's DRC passed on the whole die, so no Metal1 spacing
 fault stands next to a decap cell (``runs/decap.rst`` has the trial that
 tested the old reason for leaving them out).
 
@@ -170,10 +177,46 @@ layout that R5 had built, with ``--release``: **SIGNOFF PASS**, 31 checks,
 record 17 of 17, in 35 minutes. ``make signoff`` now runs the grade, the
 spare base and revision 1.2 one after the other beside release 1.0 and
 revision 1.1 (commit b181e64), so that no more than two sign-offs run at
-once. An uninterrupted release run with that change has not been made.
+once.
+
+Release runs R6 and R7
+----------------------
+
+Release run R6 was started in a clean clone of 523735e with ``build/``
+linked to an empty folder. Release 1.0, revision 1.1, the grade and the
+spare base had ended **SIGNOFF PASS**, and revision 1.2's sign-off and
+project checks were running, when the machine was shut down; make did not
+end, and its logs went with the machine, so R6 decides nothing.
+
+Release run R7 was one ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of e9cd957 with ``build/`` linked to an empty folder, on a new
+machine. It took 206 minutes (13.1 GB largest process) and ended with
+make's exit status 0 (``signoff-R7.txt``).
+
+* All five configurations ended **SIGNOFF PASS** at the release bars:
+  release 1.0 with 30 checks, revision 1.1, the grade, the spare base and
+  revision 1.2 with 31 each; every record passed 17 of 17 figures, and
+  revision 1.1's and revision 1.2's goals 7 of 7 (revision 1.2: 0 cells
+  added, removed, moved or resized, 33 nets rerouted of at most 33).
+* Every project check passed on all five layouts: scan shift through every
+  chain, scan capture, BIST, the reset check on RTL and netlist,
+  utilization, clock tree, hold buffers, shift groups, shift IR, clock slew
+  and signal layers; the spare report on the spare base; the stage
+  comparison on the grade (0.029 ns) and the spare base (0.042 ns); the ECO
+  timing round against sign-off on revision 1.1 (0.001 ns) and revision 1.2
+  (0.008 ns); the chain maps of revision 1.1 and revision 1.2 equal those of
+  their bases.
+* The final DEFs have the sha256 of the earlier builds: release 1.0
+  ``511b2b7b``, the grade ``5ffe3c1d``, the spare base ``abcd47ee`` (SB1, R5)
+  and revision 1.2 ``856f34d7`` (M3, R5); revision 1.1's is ``acb312cf``.
+  The IR maps and pictures that make wrote are byte-identical to the
+  committed ones.
+* Sign-off's figures equal R5's and R5b's: setup +0.199 ns and hold
+  +0.047 ns on the spare base and revision 1.2 (+0.230 and +0.035 ns on the
+  grade, +0.244 and +0.063 ns on release 1.0 and revision 1.1).
 
 ====================================== ================ ================ ==================
-figure                                 G5 (grade)       spare base (R5b) revision 1.2 (R5)
+figure                                 G5 (grade)       spare base (R7)  revision 1.2 (R7)
 ====================================== ================ ================ ==================
 setup, worst of every mode and corner  +0.230 ns        +0.199 ns        +0.199 ns
 hold, worst of every mode and corner   +0.035 ns        +0.047 ns        +0.047 ns

@@ -16,16 +16,13 @@ base is that grade with a fabric of spare cells and decap cells, and revision
 
 ## Release 1.3
 
-Release 1.3 is commit ebab9bf, built by release run R5
-([runs/signoff-R5.txt](runs/signoff-R5.txt)). It holds release 1.0, revision
-1.1, the 125 MHz grade, the spare base and revision 1.2. In R5, release 1.0,
-revision 1.1, the grade and revision 1.2 ended **SIGNOFF PASS** at the release
-bars, and every project check passed on all five layouts. The spare base's
-sign-off was stopped by the kernel when memory ran out after 23 checks had
-passed, because three sign-offs ran at once. Run R5b then signed off the same
-layout in the same clone at the release bars (**SIGNOFF PASS**, 31 checks), so
-release 1.3 still lacks one uninterrupted release run; `make signoff` now runs
-at most two sign-offs at once (commit b181e64). Revision 1.2 sets `ERRORS[4]`
+Release 1.3 is commit e9cd957, built by release run R7
+([runs/signoff-R7.txt](runs/signoff-R7.txt)): one `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone with `build/` linked to an empty
+folder, 206 minutes, make's exit status 0. It holds release 1.0, revision
+1.1, the 125 MHz grade, the spare base and revision 1.2, and all five ended
+**SIGNOFF PASS** at the release bars with every project check passed on all
+five layouts. Revision 1.2 sets `ERRORS[4]`
 (`out_stall`) while the output FIFO is full and a word waits for it, and reads
 `REVISION` 0x0102. Its runs are in [runs/spares-rev12.rst](runs/spares-
 rev12.rst), and the earlier releases' targets in
@@ -33,15 +30,15 @@ rev12.rst), and the earlier releases' targets in
 
 | target | specification | revision 1.2 | spare base |
 | --- | --- | --- | --- |
-| sign-off at release | SIGNOFF PASS with --release | SIGNOFF PASS, 31 checks, goals 7 of 7, record 17 of 17 | SIGNOFF PASS, 31 checks, record 17 of 17, in run R5b on R5's layout (R5's own sign-off was stopped for memory) |
+| sign-off at release | SIGNOFF PASS with --release | SIGNOFF PASS, 31 checks, goals 7 of 7, record 17 of 17 | SIGNOFF PASS, 31 checks, record 17 of 17 |
 | metal-only change | base layers, ports, pins, pin order and outline of the spare base | frozen check passed; 0 cells added, removed, moved or resized; 33 nets rerouted of 33 planned | -- |
-| setup, every mode, slow corner, 5% OCV | slack >= 0 at 8.0 ns | +0.199 ns (SRAM read of the label maps), +1.403 ns shift and capture | +0.199 ns |
+| setup, every mode, slow corner, 5% OCV | slack >= 0 at 8.0 ns | +0.199 ns (SRAM read of the label maps), +1.399 ns shift and capture | +0.199 ns |
 | hold, every mode, every corner | slack >= 0 | +0.047 ns (fast corner) | +0.047 ns |
 | flow against sign-off | within 0.05 ns | timing round within 0.008 ns of sign-off on the ten worst setup endpoints | routed stage within 0.042 ns on the ten worst setup and ten worst hold endpoints |
 | pins and outline | release 1.0's ports, pins, pin order and outline | unchanged | unchanged |
 | frame time, dense 10 kHz workload | <= 11,800 cycles | 4,473 cycles at 8.0 ns | 4,473 cycles |
 | spare cells | groups within a few hundred um of every unit, 1 to 2% of the cell area | 54 of 59 groups whole, 10 spares used | 59 groups, 1,534 cells, 17,984 um2 (1.9%); every cell within 366 um of a group |
-| decap cells | where the Metal1 rule holds | as the spare base | 158,228 cells, 1,951,189 um2; DRC clean |
+| decap cells | where the Metal1 rule holds | as the spare base | 158,222 cells, 1,951,189 um2 in the final layout; DRC clean |
 | utilization | 53% at RTL freeze | 54.7% placed, 55.6% routed | 54.7%, 55.6% |
 | core_clk insertion and skew, slow | <= 3.5 ns, <= 0.6 ns | 2.951 ns, 0.194 ns; SRAM to capture flops 0.072 ns | 2.945 ns, 0.188 ns; 0.072 ns |
 | functional power at 125 MHz | reported | 62.65 mW | 62.64 mW |
@@ -52,20 +49,22 @@ rev12.rst), and the earlier releases' targets in
 | scan, capture, BIST and reset on the final netlist | every chain, one capture per group, BIST and reset pass | chains of 2035/2037/2108/1959, the spare base's map; all pass | chains of 2035/2037/2108/1959; all pass |
 | coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.25% lines, 97.76% branches; 28 of 30, 14 of 20 | 99.25%, 97.64%; 28 of 30, 14 of 20 |
 
-Every figure in the table is run R5's at commit ebab9bf (the spare base's
-sign-off figures run R5b's, on R5's layout), from the same layouts as
-sign-off's.
+Every figure in the table is run R7's at commit e9cd957, from the same
+layouts as sign-off's. R7 rebuilt the final DEFs of release 1.0, the grade,
+the spare base and revision 1.2 with the checksums of the earlier runs, and
+its figures equal R5's.
 
 ## Closed and open
 
 Closed:
 
-- Release 1.0 (commit e63a77a, run R1), revision 1.1 (commit b6c690e, run R3)
-  and release 1.2 with the 125 MHz grade (commit c7a6a97, run R4), each from a
-  clean clone.
+- Release 1.0 (commit e63a77a, run R1), revision 1.1 (commit b6c690e, run R3),
+  release 1.2 with the 125 MHz grade (commit c7a6a97, run R4) and release
+  1.3 with the spare base and revision 1.2 (commit e9cd957, run R7), each
+  from a clean clone in one uninterrupted release run.
 - Revision 1.2 as a metal-only ECO of the spare base: frozen base layers,
   no cell added, removed, moved or resized, 33 nets rerouted as planned
-  (commit ebab9bf, run R5).
+  (commit e9cd957, run R7).
 - The RTL is frozen at commit 5535a9c, and the outline with it. Revisions are
   patches in `eco/`.
 - The hand-off views, IR maps, chain map and integration notes of every
@@ -73,10 +72,6 @@ Closed:
 
 Open:
 
-- Release 1.3 needs one uninterrupted `make signoff SIGNOFF_FLAGS=--release`
-  from a clean clone of b181e64 or later, with the sign-offs run at most two
-  at once. In R5 the spare base's sign-off was stopped for memory and passed
-  in the separate run R5b.
 - The new flag of revision 1.2 needed no new register (`errors[4]` was
   already a scanned flop of the base), so stitching a spare scan flop into a
   chain by metal has not been exercised.
