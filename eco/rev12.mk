@@ -53,7 +53,7 @@ REV12_FINISH_INPUTS = $(REV12_FLOW)/eco_timing.sha256 $(ECO_TCL) flow/extract.tc
 	flow/grade_rc.tcl $(PNR_OPTIONS_TCL)
 
 .PHONY: rev12-nets rev12-plan rev12 rev12-timing rev12-gds rev12-views rev12-chain-map rev12-paths \
-	rev12-signoff-run rev12-checks rev12-ir-maps rev12-signoff
+	rev12-signoff-run rev12-checks rev12-ir-maps rev12-hold-compare rev12-signoff
 
 rev12-nets: $(REV12_FLOW)/eco_nets.tsv
 rev12: $(REV12_FLOW)/final.def
@@ -176,6 +176,11 @@ rev12-signoff-run: $(REV12_SYNTH_DIR)/wmsp_chip.v $(REV12_SRC)/design.json
 rev12-checks: $(REV12_FLOW)/chains.csv
 	@$(REV12_CHECK_MAKE) -k checks CHECK_BUILD=$(REV12_BUILD)/checks \
 	    CHECK_PLACED_DEF=$(SPARES_FLOW)/3_place.def XPROP_FILE_LIST=$(REV12_SRC)/wmsp.f
+
+# Hold of every endpoint with the finish stage's parasitics beside sign-off's
+rev12-hold-compare:
+	@$(REV12_MAKE) hold-compare HOLD_COMPARE_FLOW=$(REV12_FLOW) \
+	    HOLD_COMPARE_SIGNOFF=build/signoff/wmsp_125_rev12/timing
 
 # Timing round beside sign-off on the ten worst functional setup endpoints
 rev12-paths:

@@ -84,8 +84,8 @@ both.
 Every endpoint
 --------------
 
-``make spares-hold-compare`` and ``make grade-hold-compare``
-(``flow/hold_compare.tcl``, ``flow/hold_compare.py``) take every hold,
+``make spares-hold-compare``, ``make grade-hold-compare`` and
+``make rev12-hold-compare`` (``flow/hold_compare.tcl``, ``flow/hold_compare.py``) take every hold,
 removal and output hold endpoint that sign-off timed at the fast corner in
 each of the four modes, time each in one fast-corner session with the
 flow's parasitics and the same mode constraints, and fail where an endpoint
@@ -101,9 +101,15 @@ spare base        104,170   +0.0472 ns     +0.0582 ns     -0.103 to +0.052 ns   
                                                                                 at +0.097 ns in the flow
 grade             104,170   +0.0346 ns     +0.0376 ns     -0.128 to +0.039 ns   2,908 endpoints, the lowest
                                                                                 at +0.086 ns in the flow
+revision 1.2      104,170   +0.0473 ns     +0.0583 ns     -0.103 to +0.052 ns   3,248 endpoints, the lowest
+                                                                                at +0.069 ns in the flow
 ================= ========= ============== ============== ===================== ============================
 
-Both passed. On the 140 endpoints of the spare base that sign-off reads
+All three passed. The spare base's and the grade's rows were made on the
+build of 523735e and made again with the same figures on the layouts of
+release run R7 (commit e9cd957); revision 1.2's row is from R7's layout,
+whose finish stage writes the whole layout's parasitics with the flow's
+extraction. On the 140 endpoints of the spare base that sign-off reads
 below 0.1 ns, the flow reads 0.001 to 0.052 ns more; so sign-off's worst
 hold endpoints are its pessimistic ones, and where it is optimistic by up to
 0.103 ns (a scan input of ``u_mbist`` in shift mode) the slack is large.
@@ -125,5 +131,11 @@ What stands and what is open
 * Release 1.0 and revision 1.1 extract with the platform's rules in their
   stages and write no corner parasitics, so ``make hold-compare`` stops there
   with a missing input. They were not compared.
-* Revision 1.2's layout was not compared; it differs from the spare base in
-  33 nets, none of them a clock trunk net.
+* Revision 1.2 differs from the spare base in 33 nets, none of them a clock
+  trunk net. Its worst slacks differ from the spare base's by 0.0001 ns. Its
+  lowest flow slack among the endpoints that sign-off reads 0.02 ns or more
+  above the flow is the D pin of ``u_spi_regs.read_data_hold[1]`` in the
+  shift and capture modes, whose input cone the ECO changed (the net
+  ``eco12_revision_data1`` of ``REVISION``): sign-off +0.128 ns, flow
+  +0.069 ns, against +0.246 and +0.208 ns on the spare base. The cause of
+  that 0.059 ns difference was not traced.

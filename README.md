@@ -85,10 +85,11 @@ Open:
   the default width (1.6 times the drawn value on the longest trunk net), so
   its hold differs from the flow's by -0.128 to +0.052 ns on single endpoints
   of the 125 MHz layouts ([runs/extraction.rst](runs/extraction.rst)). No
-  sign-off check fails on it; `make spares-hold-compare` and
-  `make grade-hold-compare` time all 104,170 hold endpoints at the drawn width
-  and passed (worst +0.058 and +0.038 ns, build of 523735e). Release 1.0 and
-  revision 1.1 were not compared.
+  sign-off check fails on it; `make spares-hold-compare`,
+  `make grade-hold-compare` and `make rev12-hold-compare` time all 104,170
+  hold endpoints at the drawn width and passed (worst +0.058, +0.038 and
+  +0.058 ns, on run R7's layouts). Release 1.0 and revision 1.1 were not
+  compared.
 - The release layouts keep plain fill; only the spare base and revision 1.2
   hold decap cells.
 - Two mutation survivors are not answered (the free-label SRAM's read data and
