@@ -41,6 +41,17 @@ unit-cells:
 	@mkdir -p $(REPORT_BUILD)
 	@python3 flow/unit_cells.py $(UNIT_NETLIST) | tee $(REPORT_BUILD)/unit_cells.txt; exit $${PIPESTATUS[0]}
 
+# Sum sign-off's power of each instance by unit and cell group, held to its
+# total
+POWER_RUN ?= build/signoff/wmsp_125_rev12
+.PHONY: power-units
+power-units:
+	@mkdir -p $(REPORT_BUILD)
+	@total=$$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" \
+	    $(POWER_RUN)/report.json) || { echo "power-units: FAIL, no power_mw in $(POWER_RUN)/report.json"; exit 1; }; \
+	    python3 flow/power_units.py $(POWER_RUN)/power/instances.tsv --total $$total | \
+	    tee $(REPORT_BUILD)/power_units_$(notdir $(POWER_RUN)).txt; exit $${PIPESTATUS[0]}
+
 # Slack that each layout stage predicted at sign-off's ten worst setup and
 # ten worst hold endpoints of the functional mode, beside sign-off's own, and
 # a miss where the routed stage differs from sign-off by over the bound
