@@ -124,6 +124,15 @@ check-hold-buffers-selftest:
 	$(call expect_failure,check-hold-buffers,\
 	    HOLD_DEF=$(CHECK_CASES)/hold_heavy.def $(OPENROAD) checks/hold_buffers.tcl,\
 	    ^hold-buffers: FAIL, .* is not under 10%)
+	$(call expect_failure,check-hold-buffers,\
+	    HOLD_DEF=$(CHECK_CASES)/hold_spares_fail.def $(OPENROAD) checks/hold_buffers.tcl,\
+	    ^hold-buffers: FAIL, 10.78% is not under 10%)
+	@HOLD_DEF=$(CHECK_CASES)/hold_spares_pass.def $(OPENROAD) checks/hold_buffers.tcl \
+	    > $(CHECK_BUILD)/selftest/check-hold-buffers-spares.log 2>&1 && \
+	    grep -q '^hold-buffers: 1 spare cells, 16 um2, left out' $(CHECK_BUILD)/selftest/check-hold-buffers-spares.log || \
+	    { cat $(CHECK_BUILD)/selftest/check-hold-buffers-spares.log; \
+	      echo "check-hold-buffers-selftest: FAIL, a spare delay cell was counted as a hold buffer"; exit 1; }
+	@echo "check-hold-buffers-selftest: PASS, the spare delay cell was left out (8.91% of hold buffers, 13.4% with it)"
 
 check-shift-groups-selftest:
 	$(call expect_failure,check-shift-groups,\

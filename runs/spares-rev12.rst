@@ -73,8 +73,10 @@ wire length                            4,056,662 um     4,092,584 um
 ====================================== ================ ================
 
 The worst setup path is again an SRAM read of the label maps
-(``u_lmap1.a_rdata[7]``). The hold-buffer count takes the cells by master, so
-it includes the 59 spare delay cells (963 um2, 0.1 point). The flow's routed
+(``u_lmap1.a_rdata[7]``). The hold-buffer check counts the cells that hold
+repair named ``hold<N>`` (1,338 cells, 18,440 um2), so the 59 spare delay
+cells are not among them; an earlier version of this record said otherwise.
+The check now also reports the 1,534 spare cells it leaves out. The flow's routed
 stage was within 0.042 ns of sign-off on its ten worst setup and ten worst
 hold endpoints (``make spares-stage-paths``; setup within 0.013 ns). The
 hold difference comes from sign-off's extraction of the clock trunk's wide
