@@ -38,11 +38,14 @@ proc clock_names {pin} {
   return $names
 }
 
-# Collect the clock pins of every flop, latch, gate and SRAM on core_clk.
-# The scan phase divider is held cleared outside test mode and clocks no
-# functional flop, so it stays out of the skew.
+# Collect the clock pins of every flop, latch and SRAM on core_clk, those
+# behind clock gates included. The scan phase divider is held cleared
+# outside test mode and clocks no functional flop, so it stays out of the
+# skew. A clock gate is a node of the tree, ahead of its own sinks, so its
+# clock pin is reported apart and not counted as a sink.
 set sinks {}
 set divider 0
+set gate_arrivals {}
 foreach pin [get_pins -hierarchical {*/CLK */GATE */A_CLK */B_CLK}] {
   if {"core_clk" ni [clock_names $pin]} {
     continue
@@ -51,8 +54,54 @@ foreach pin [get_pins -hierarchical {*/CLK */GATE */A_CLK */B_CLK}] {
     incr divider
     continue
   }
+  if {[string match sg13g2_*lgcp_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      lappend gate_arrivals [arrival $pin]
+    }
+    continue
+  }
   lappend sinks [list [get_full_name $pin] [arrival $pin]]
 }
+
+# Count the sinks behind each clock gate, through the tree's buffers
+set gated 0
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  incr gates
+  set nets [list [$output getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$load getMaster] getName]] || \
+            [string match sg13g2_inv_* [[$load getMaster] getName]]} {
+          foreach loadout [$load getITerms] {
+            if {[$loadout isOutputSignal] && [$loadout getNet] ne "NULL"} {
+              lappend next [$loadout getNet]
+            }
+          }
+        } else {
+          incr gated
+        }
+      }
+    }
+    set nets $next
+  }
+}
+if {[llength $gate_arrivals] > 0} {
+  set gate_arrivals [lsort -real $gate_arrivals]
+  puts [format "clock-tree: %d clock gates on core_clk, clock pins at %.3f to %.3f ns" \
+    [llength $gate_arrivals] [lindex $gate_arrivals 0] [lindex $gate_arrivals end]]
+}
+puts "clock-tree: $gated sinks behind $gates clock gates of every clock"
 if {[llength $sinks] == 0} {
   puts "clock-tree: FAIL, no clock pin is on core_clk"
   exit 1
