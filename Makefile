@@ -19,6 +19,7 @@ include eco/eco.mk
 include grade/grade.mk
 include grade/spares.mk
 include eco/rev12.mk
+include eco/rev13.mk
 
 SIGNOFF_CONFIG := signoff/wmsp.toml
 
@@ -31,6 +32,7 @@ help:
 	@echo "make grade-src | grade-synth | grade | grade-signoff | grade-bench"
 	@echo "make spares | spares-signoff | spares-report"
 	@echo "make rev12-src | rev12-synth | rev12-bench | rev12-plan | rev12 | rev12-signoff"
+	@echo "make rev13-src | rev13-synth | rev13-bench | rev13 | rev13-signoff"
 
 # Run the sign-off command's lock, design, bench, coverage and mutant checks
 bench:

@@ -1,0 +1,121 @@
+# Revision 1.3: revision 1.2's function with clock gates on the register
+# banks, laid out again with the spare base's fabric and decap cells in
+# release 1.0's outline and pad ring. The copy takes revision 1.2's patches
+# and then its own, and its design description carries the grade's period.
+
+REV13_BUILD ?= build/r13
+REV13_SRC = $(REV13_BUILD)/src
+REV13_PATCHES ?= $(REV12_PATCHES) eco/rev13_rtl.patch eco/rev13_bench.patch
+REV13_COPY_INPUTS = design.json rtl/wmsp.f $(wildcard rtl/*.sv) $(wildcard tb/*.sv) \
+	$(REV13_PATCHES) eco/design_copy.py grade/design_grade.py
+
+# Synthesis of the copy, included here so that its folder is set before
+# the rules below name it
+include tools/rev13_synth.mk
+
+.PHONY: rev13-src rev13-inputs rev13-bench
+
+rev13-src: $(REV13_SRC)/design.json
+
+# Renew the stamp only when the period or the content of an input changes.
+# A listed patch that does not exist fails here.
+$(REV13_BUILD)/src.sha256: rev13-inputs
+	@mkdir -p $(@D)
+	@{ echo "PERIOD_NS $(GRADE_PERIOD_NS)"; sha256sum $(REV13_COPY_INPUTS); } > $@.$$$$ || \
+	    { rm -f $@.$$$$; echo "rev13: FAIL, an input of the copy is missing"; exit 1; }; \
+	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+# Patch the copy and give its design description the grade's period
+$(REV13_SRC)/design.json: $(REV13_BUILD)/src.sha256
+	$(call patched_copy,rev13,$(REV13_SRC),$(REV13_PATCHES))
+	@python3 grade/design_grade.py $@.new $(GRADE_PERIOD_NS) > $@.grade
+	@rm $@.new && mv $@.grade $@
+	@echo "rev13: design description $@, core_clk at $(GRADE_PERIOD_NS) ns"
+
+# Lock, design and bench checks of revision 1.3
+rev13-bench: $(REV13_SRC)/design.json
+	signoff run signoff/wmsp_125_rev13.toml --only lock,design,bench --out build/signoff/r13-bench
+
+# Layout: the spare base's settings on revision 1.3's netlist
+REV13_FLOW = $(REV13_BUILD)/flow
+REV13_FLOW_VARS = $(filter-out FLOW_BUILD=% NETLIST=%,$(SPARES_FLOW_VARS)) FLOW_BUILD=$(REV13_FLOW) \
+	NETLIST=$(REV13_SYNTH_DIR)/wmsp_chip.v
+REV13_MAKE = $(MAKE) --no-print-directory $(REV13_FLOW_VARS)
+
+.PHONY: rev13-place rev13-cts rev13-grt rev13-route rev13 rev13-views rev13-signoff-run rev13-checks \
+	rev13-ir-maps rev13-stage-paths rev13-hold-compare rev13-spare-report rev13-power-units rev13-early \
+	rev13-signoff
+
+rev13-place: grade-liberty $(REV13_SYNTH_DIR)/wmsp_chip.v
+	@$(REV13_MAKE) place
+rev13-cts: rev13-place
+	@$(REV13_MAKE) cts
+rev13-grt: rev13-cts
+	@$(REV13_MAKE) grt
+rev13-route: rev13-grt
+	@$(REV13_MAKE) route
+rev13: rev13-route
+	@$(REV13_MAKE) gds layout-picture
+
+# Hand-off views and the chain map of the finished layout
+rev13-views: rev13
+	@$(REV13_MAKE) views HANDOFF_LAYOUT=$(REV13_FLOW)
+
+# Early sign-off of the placed layout
+rev13-early: rev13-place
+	signoff run signoff/wmsp_125_rev13.toml --early $(REV13_FLOW)/3_place.def --out $(REV13_FLOW)/early
+
+# Sign-off of revision 1.3, held pin for pin to release 1.0's finished layout
+rev13-signoff-run: $(REV13_SRC)/design.json $(REV13_SYNTH_DIR)/wmsp_chip.v
+	signoff run signoff/wmsp_125_rev13.toml -D flow=$(FLOW_BUILD) -D rev13=$(REV13_BUILD) \
+	    --out build/signoff/wmsp_125_rev13 $(SIGNOFF_FLAGS)
+
+rev13-checks:
+	@$(REV13_MAKE) -k checks CHECK_BUILD=$(REV13_BUILD)/checks XPROP_FILE_LIST=$(REV13_SRC)/wmsp.f
+
+rev13-ir-maps:
+	@$(REV13_MAKE) ir-maps HANDOFF_LAYOUT=$(REV13_FLOW) \
+	    IR_FUNC_POWER=build/signoff/wmsp_125_rev13/power/instances.tsv IR_MAPS_RUNS=runs/ir_rev13_
+
+REV13_SIGNOFF_TIMING ?= build/signoff/wmsp_125_rev13/timing/func
+rev13-stage-paths:
+	@$(REV13_MAKE) stage-paths STAGE_PATHS_FLOW=$(REV13_FLOW) STAGE_PATHS_SIGNOFF=$(REV13_SIGNOFF_TIMING)
+
+# Hold of every endpoint with the flow's parasitics beside sign-off's
+rev13-hold-compare:
+	@$(REV13_MAKE) hold-compare HOLD_COMPARE_FLOW=$(REV13_FLOW) \
+	    HOLD_COMPARE_SIGNOFF=build/signoff/wmsp_125_rev13/timing
+
+# Spare cells by master, decap cells, and each unit's distance to a group
+rev13-spare-report:
+	@python3 flow/spare_report.py $(REV13_FLOW)/final.def $(SPARES_LEF) > $(REV13_BUILD)/spare_report.txt; \
+	    status=$$?; cat $(REV13_BUILD)/spare_report.txt; exit $$status
+
+# Power by unit and cell group, held to sign-off's total
+rev13-power-units:
+	@$(MAKE) --no-print-directory power-units POWER_RUN=build/signoff/wmsp_125_rev13
+
+# Revision 1.3 from synthesis to its sign-off, checks and maps
+rev13-signoff: rev13-views
+	@status=0; $(MAKE) -k rev13-signoff-run || status=1; \
+	    $(MAKE) -k rev13-spare-report rev13-checks rev13-ir-maps rev13-stage-paths rev13-power-units || status=1; \
+	    exit $$status
+
+# Loads of every clock gate on the bench workload, in the RTL of the copy
+REV13_GATE_DUTY = $(REV13_BUILD)/gate_duty
+.PHONY: rev13-gate-duty rev13-gate-plan
+rev13-gate-duty: $(REV13_SRC)/design.json
+	@GATE_DUTY_LIST=$(REV13_SRC)/wmsp.f GATE_DUTY_DESIGN=$(REV13_SRC)/design.json GATE_DUTY_BUILD=$(REV13_GATE_DUTY) \
+	    GATE_DUTY_PERIOD=$(GRADE_PERIOD_NS) tb/gate_duty.sh
+
+# Each gate's bank in the synthesized netlist, its loads and the power it
+# saves, summed against the goal from revision 1.2's 62.65 mW (run R7)
+REV13_BEFORE_MW = 62.652
+rev13-gate-plan: rev13-gate-duty $(REV13_SYNTH_DIR)/wmsp_chip.v
+	@python3 flow/gate_plan.py $(REV13_SYNTH_DIR)/wmsp_chip.v $(REV13_GATE_DUTY)/counts.txt \
+	    --before-mw $(REV13_BEFORE_MW) | tee $(REV13_BUILD)/gate_plan.txt; exit $${PIPESTATUS[0]}
+
+# Test-mode bench on the copy's RTL
+.PHONY: rev13-test-mode
+rev13-test-mode: $(REV13_SRC)/design.json
+	@TB_BUILD=$(REV13_BUILD)/tbt TEST_MODE_LIST=$(REV13_SRC)/wmsp.f tb/test_mode.sh
