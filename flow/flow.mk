@@ -12,7 +12,8 @@ PLACE_RC_TCL ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 TIMING_VIEWS ?= kit
 SPARE_TCL ?=
 DECAP_CELLS ?=
-export FLOW_BUILD NETLIST SDC CELL_AREA_UM2 PLACE_RC_TCL TIMING_VIEWS SPARE_TCL DECAP_CELLS
+SCAN_PORT_LEVELS ?=
+export FLOW_BUILD NETLIST SDC CELL_AREA_UM2 PLACE_RC_TCL TIMING_VIEWS SPARE_TCL DECAP_CELLS SCAN_PORT_LEVELS
 
 FLOORPLAN_INPUTS = $(NETLIST) flow/load.tcl flow/liberty.tcl flow/scan.tcl flow/floorplan.tcl
 PDN_INPUTS = $(FLOW_BUILD)/1_floorplan.sha256 flow/load.tcl flow/liberty.tcl flow/pdn.tcl
@@ -31,6 +32,7 @@ define renew_stamp
 	@mkdir -p $(@D)
 	@{ echo "CELL_AREA_UM2 $(CELL_AREA_UM2)"; echo "TIMING_VIEWS $(TIMING_VIEWS)"; \
 	    $(if $(SPARE_TCL),echo "SPARE_TCL $(SPARE_TCL)";) $(if $(DECAP_CELLS),echo "DECAP_CELLS $(DECAP_CELLS)";) \
+	    $(if $(SCAN_PORT_LEVELS),echo "SCAN_PORT_LEVELS $(SCAN_PORT_LEVELS)";) \
 	    sha256sum $(sort $(1)); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef

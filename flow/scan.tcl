@@ -63,6 +63,10 @@ proc clock_root {net} {
   return none
 }
 
+proc is_clock_gate {inst} {
+  return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
+}
+
 proc is_flop {inst} {
   return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL" && [[$inst getMaster] findMTerm D] ne "NULL"}]
 }
@@ -165,23 +169,48 @@ proc is_buffer_cell {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
 
-# A flop that takes its data straight from an input pad or drives an output
-# pad, through buffers at most
-proc is_port_flop {inst} {
-  set net [[$inst findITerm D] getNet]
+# Whether a net comes from an input pad through buffers and at most the
+# given number of logic cells
+proc reaches_input_pad {net levels} {
   while {$net ne "NULL"} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
-      break
+      return 0
     }
     set source [$driver getInst]
     if {[is_pad $source]} {
       return 1
     }
-    if {![is_buffer_cell $source]} {
-      break
+    if {[is_buffer_cell $source]} {
+      set net [[$source findITerm A] getNet]
+      continue
     }
-    set net [[$source findITerm A] getNet]
+    if {$levels <= 0 || [is_flop $source]} {
+      return 0
+    }
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && \
+          [reaches_input_pad [$iterm getNet] [expr {$levels - 1}]]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  return 0
+}
+
+# A flop that takes its data straight from an input pad or drives an output
+# pad, through buffers at most. SCAN_PORT_LEVELS lets that many logic cells
+# stand between an input pad and the data pin too: a layout that moved the
+# ADC valid flop (behind one gate) to another group missed its shift-mode
+# input budget by 7 ns.
+proc is_port_flop {inst} {
+  set levels 0
+  if {[info exists ::env(SCAN_PORT_LEVELS)] && $::env(SCAN_PORT_LEVELS) ne ""} {
+    set levels $::env(SCAN_PORT_LEVELS)
+  }
+  if {[reaches_input_pad [[$inst findITerm D] getNet] $levels]} {
+    return 1
   }
 
   set nets {}
@@ -332,6 +361,7 @@ proc stitch_scan_chains {chain_file} {
   set core_nets [group_clock_nets u_core_mux]
   set link_nets [group_clock_nets u_link_mux]
   set moved 0
+  set gates {}
   foreach nets [list $core_nets [lrange $link_nets 0 2]] targets [list $core_nets $link_nets] {
     foreach net $nets {
       foreach iterm [$net getITerms] {
@@ -346,11 +376,32 @@ proc stitch_scan_chains {chain_file} {
         if {[dict exists $capture_macro [$inst getName]]} {
           set place [dict get $capture_macro [$inst getName]]
         }
+
+        # Take a clock gate's region from the macro whose read data it
+        # clocks, and keep port flops off gates, since a gate moves its
+        # whole bank to its own group
+        if {[is_clock_gate $inst]} {
+          foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+            set flop [$load getInst]
+            if {[$load isOutputSignal] || ![is_flop $flop]} {
+              continue
+            }
+            if {[is_port_flop $flop]} {
+              error "scan: port flop [$flop getName] is clocked by the gate [$inst getName]"
+            }
+            if {[dict exists $capture_macro [$flop getName]]} {
+              set place [dict get $capture_macro [$flop getName]]
+            }
+          }
+        }
         lassign [inst_center $place] x y
         if {$y < $y_split} {
           set group [expr {$x < $south_split ? 0 : 3}]
         } else {
           set group [expr {$x < $north_split ? 1 : 2}]
+        }
+        if {[is_clock_gate $inst]} {
+          lappend gates [list $inst $group]
         }
         set target [lindex $targets $group]
         if {$target ne $net} {
@@ -450,6 +501,22 @@ proc stitch_scan_chains {chain_file} {
       }
     }
     puts "scan: chain $group has $position flops, [format %.1f [expr {100.0 * $position / $total}]]% of the scan flops ([join $mix {, }])"
+  }
+
+  # Give each clock gate the scan enable of the group it now belongs to
+  set rewired 0
+  foreach item $gates {
+    lassign $item gate group
+    set enable [group_scan_enable $group]
+    set test_pin [$gate findITerm SCE]
+    if {[$test_pin getNet] ne $enable} {
+      $test_pin disconnect
+      $test_pin connect $enable
+      incr rewired
+    }
+  }
+  if {[llength $gates] > 0} {
+    puts "scan: [llength $gates] clock gates on the group clocks, $rewired moved to another group's scan enable"
   }
 
   # Map the chains as stitched

@@ -141,12 +141,16 @@ proc late_arrival {pin_name} {
 }
 
 # Print insertion and skew of every clock and the skew between each SRAM and
-# its capture flops, from late arrivals at the slow corner
+# its capture flops, from late arrivals at the slow corner. Clock gates are
+# nodes of the tree and stay out of the count.
 proc report_tree_latency {stage} {
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set arrivals {}
     foreach pin [get_pins -hierarchical */CLK] {
+      if {[string match sg13g2_*lgcp_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+      }
       foreach pin_clock [get_property $pin clocks] {
         if {[get_name $pin_clock] eq $name} {
           lappend arrivals [get_property $pin arrival_max_rise]
