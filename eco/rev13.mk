@@ -106,7 +106,7 @@ REV13_GATE_DUTY = $(REV13_BUILD)/gate_duty
 .PHONY: rev13-gate-duty rev13-gate-plan
 rev13-gate-duty: $(REV13_SRC)/design.json
 	@GATE_DUTY_LIST=$(REV13_SRC)/wmsp.f GATE_DUTY_DESIGN=$(REV13_SRC)/design.json GATE_DUTY_BUILD=$(REV13_GATE_DUTY) \
-	    GATE_DUTY_PERIOD=$(GRADE_PERIOD_NS) tb/gate_duty.sh
+	    GATE_DUTY_PERIOD=$(GRADE_PERIOD_NS) checks/gate_duty.sh
 
 # Each gate's bank in the synthesized netlist, its loads and the power it
 # saves, summed against the goal from revision 1.2's 62.65 mW (run R7)
@@ -115,7 +115,8 @@ rev13-gate-plan: rev13-gate-duty $(REV13_SYNTH_DIR)/wmsp_chip.v
 	@python3 flow/gate_plan.py $(REV13_SYNTH_DIR)/wmsp_chip.v $(REV13_GATE_DUTY)/counts.txt \
 	    --before-mw $(REV13_BEFORE_MW) | tee $(REV13_BUILD)/gate_plan.txt; exit $${PIPESTATUS[0]}
 
-# Test-mode bench on the copy's RTL
+# Test-mode bench on the copy's RTL: every file of the list is replaced by
+# the copy's own
 .PHONY: rev13-test-mode
 rev13-test-mode: $(REV13_SRC)/design.json
-	@TB_BUILD=$(REV13_BUILD)/tbt TEST_MODE_LIST=$(REV13_SRC)/wmsp.f tb/test_mode.sh
+	@TB_BUILD=$(REV13_BUILD)/tbt TEST_MODE_REPLACE="$$(ls $(REV13_SRC)/rtl/*.sv)" tb/test_mode.sh

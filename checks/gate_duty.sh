@@ -16,7 +16,7 @@ mkdir -p "$out"
 [ -f "$design" ] || fail "missing input $design"
 sources=$(sed -e 's@//.*@@' "$list")
 bench=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['bench']['files']))" "$design")
-write_sources "$out" $sources $bench tb/gate_duty.sv
+write_sources "$out" $sources $bench checks/gate_duty.sv
 
 # Run the workload and keep the counts of every gate
 [ -n "${SIM:-}" ] || fail "no simulator command in SIM"
