@@ -1358,3 +1358,137 @@ with sign-off's parasitics of the spare base and the changed nets extracted
 with the kit's rules and scaled as sign-off scales them, one mode and corner
 per session. A miss is fixed with spare buffers, inverters or delay cells
 only.
+
+Revision 1.3 clock gating
+=========================
+
+Revision 1.3 has revision 1.2's function, reads ``REVISION`` 0x0103 and is a
+new layout with new masks. It recovers power by stopping the clock of every
+register bank in the cycles in which the bank does not load. Sign-off puts
+revision 1.2 at 62.65 mW on the dense 10 kHz workload at 125 MHz (run R7),
+and revision 1.3 must reach 50 mW, a fifth less, with every other target of
+the grade held (``signoff/wmsp_125_rev13.limits.toml``). The RTL and bench
+changes are patches in ``eco/`` applied on top of revision 1.2's, in
+``build/r13/src``.
+
+Where the power goes
+--------------------
+
+``runs/power-rev13.rst`` sums revision 1.2's power by unit and cell group.
+The 8,146 functional flops draw 35.6 mW and the clock tree 15.2 mW, 81% of
+the chip. A flop's power is nearly all its clock pin's: the BIST signature
+flops, which never load on the workload, draw 5.36 uW each, and the average
+core-clock flop draws 4.83 uW. The pipeline works 4,473 of every 11,800
+cycles, and most banks load far less often than that, so nearly all of this
+power is paid for nothing.
+
+Cost of a gate
+--------------
+
+Every gate is the RTL's ``clock_gate`` wrapper around ``sg13g2_slgcp_1``, a
+latch-based gate with a test enable (30.8 um2). Idle, it draws about 2.8 uW
+at 125 MHz: 0.0152 pJ of internal energy a cycle and a 5.0 fF clock pin in
+the typical Liberty. A flop behind it saves its 4.83 uW and about 1.5 uW of
+tree (15.2 mW of tree over 8,146 flops and the SRAM clock pins) in every
+cycle that the gate is closed. A bank of N flops that loads in a share d of
+the cycles therefore saves N x 6.3 x (1 - d) - 2.8 uW. A single flop at a
+load share of a half already pays for its gate in power. In area the gate
+costs as much as two or three of the hold multiplexers (10 to 18 um2) that it
+removes from its flops' data inputs. The smallest bank is set at four flops,
+where both power and area come out ahead with room to spare, and banks that
+load in nearly every cycle (free-running counters, pipeline stages that
+shift in every cycle) stay ungated.
+
+Banks
+-----
+
+Every bank has one gate, in the unit that owns it, with the bank's own load
+condition as its enable. Where that condition is late in the cycle (it reads
+an SRAM's data, a wide compare or a long sum), the gate takes an earlier
+condition that covers it, and the bank keeps its hold multiplexer for the
+rest: the label map's position and write banks, the labeler's event, run and
+line-buffer banks, the closer's sweep state, the ADC read side's alignment
+state, the sequencer's configuration, and the BIST state. The latch of the
+gate needs its enable before the clock edge at the gate, which lies ahead of
+the flops' edge by the gated branch of the tree.
+
+A gate whose bank resets to a value other than zero, and every gate of
+``adc_rx``, ``calib``, ``out_tx`` and ``sequencer``, is also enabled while
+its domain's synchronized reset is low. A reset that is low from power-up
+gives a flop no falling edge in a two-state simulation, so such a flop would
+keep its start value until the gate opened. In the chip the term changes
+nothing, because the flops are held in reset.
+
+``make rev13-gate-duty`` counts, for every gate, the cycles of the bench
+workload in which its enable is high (the RTL of the copy, at 8.0 ns), and
+``make rev13-gate-plan`` joins the counts to each gate's bank in the
+synthesized netlist and sums the saving by the formula above
+(``runs/gate-plan-rev13.txt``, written by it). By unit:
+
+============== ===== ====== ======================================== ==========
+Unit           Gates Flops  Banks                                    Saving
+============== ===== ====== ======================================== ==========
+``adc_rx``     134   2,771  128 FIFO entries of 21 bits (0.30% of    13.69 mW
+                            link cycles each), row, hold, spill and
+                            read-side state
+``labeler``    68    1,705  line buffer in 32 pairs of columns,      9.98 mW
+                            entry and void slots, map words and
+                            write ports, frame, counters
+``features``   8     781    four queue entries, result, loser        4.84 mW
+                            record, accumulators
+SRAM wrappers  17    736    read capture of each port, loaded one    4.37 mW
+                            cycle after a read
+``closer``     4     386    finished records, record fields, sweep   2.42 mW
+                            state, counters
+``calib``      11    319    eight queue entries, first stage,        1.88 mW
+                            reference readback
+``mbist``      3     298    sequencer, signatures and fail           1.88 mW
+                            registers, idle outside BIST
+``spi_regs``   10    164    configuration, control, errors,          1.01 mW
+                            reference address and data
+``out_tx``     10    185    four queue entries, pointers, void       0.87 mW
+                            counter
+``sequencer``  4     93     configuration, step, tail, row           0.56 mW
+All            269   7,438                                           41.5 mW
+============== ===== ====== ======================================== ==========
+
+The formula is an upper bound, because it counts the whole tree share of
+every stopped flop, while the tree above the gates keeps running. The goal
+of 50 mW asks for 12.7 mW, so even half of the estimate leaves 8 mW of
+margin. The banks left ungated hold 708 flops: the synchronizers and the
+clock block, the port flops, pipeline stages and counters that load in
+nearly every cycle, the ADC write pointer and the calibration queue's
+pointers, which load in about half the cycles of a frame, and single-bit
+state.
+
+SRAM enables
+------------
+
+Every macro is enabled only in cycles with a read or a write: a monitor on
+all 13 wrappers counted no enabled cycle without an access on every bench
+run, and sign-off's activity of revision 1.2 shows the same. The reference
+memories held ``A_REN`` high while disabled, which the macro's power view
+charges 0.35 pJ a cycle (44 uW each). Their read enables now follow their
+macro enables.
+
+Scan
+----
+
+Every gate takes its shift group's staged scan enable on its test-enable
+pin, so shift and capture clock every flop of the bank. The scan stitch
+moves each gate to the group of its region, or of the macro whose read data
+it clocks, with its whole bank behind it, and joins its test enable to that
+group's enable. A port flop behind a gate stops the stitch. Revision 1.3's
+layout also counts a flop one logic cell behind an input pad as a port flop
+(``SCAN_PORT_LEVELS = 1``), because a trial layout that moved the ADC valid
+flop to another group missed its shift-mode input budget by 7.1 ns.
+
+Layout
+------
+
+Revision 1.3 is laid out like the spare base (``make rev13``, in
+``build/r13``): release 1.0's outline, pins and pad order, the grade's stage
+settings, the same spare fabric derivation and decap cells. The tree is
+built through the gates, which the placer puts beside their banks. The
+project's clock tree check counts the sinks behind the gates and reports
+the gates' own clock pins apart from the skew.

@@ -6,17 +6,16 @@ import collections
 import re
 import sys
 
-# Clock power of one idle scan flop and of one idle gate, in uW at 125 MHz.
-# The flop figure is sign-off's for the BIST signature flops of revision 1.2,
-# which never load on the workload; the gate's is its clock pin's internal
-# energy (0.0152 pJ a cycle) and pin load (5.0 fF) in the typical Liberty.
-FLOP_UW = 5.36
+# Clock power of one scan flop and of one idle gate, in uW at 125 MHz. The
+# flop figure is sign-off's average for the core-clock flops of revision 1.2
+# (run R7), nearly all of it clock pin power; the gate's is its clock pin's
+# internal energy (0.0152 pJ a cycle) and pin load (5.0 fF) in the typical
+# Liberty.
+FLOP_UW = 4.83
 GATE_UW = 2.8
 # Share of the clock tree that a stopped flop saves: its pin's load and the
 # leaf buffers' internal power, 15.2 mW of tree over 8,146 flops and SRAM pins
 TREE_UW = 1.5
-CORE_MHZ = 125.0
-LINK_MHZ = 100.0
 
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\(")
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
@@ -81,6 +80,7 @@ def main():
         rows.append((instance, bank, duty, saving))
 
     # Print the gates by unit, then the sum against the goal
+    print(f"# Written by flow/gate_plan.py (make rev13-gate-plan) from {args.netlist} and {args.counts}")
     units = collections.OrderedDict()
     print(f"{'gate':<58} {'flops':>6} {'loads':>7} {'saves uW':>9}")
     for instance, bank, duty, saving in rows:
