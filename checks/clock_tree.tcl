@@ -63,15 +63,20 @@ foreach pin [get_pins -hierarchical {*/CLK */GATE */A_CLK */B_CLK}] {
   lappend sinks [list [get_full_name $pin] [arrival $pin]]
 }
 
-# Count the sinks behind each clock gate, through the tree's buffers
+# Count the sinks behind each clock gate, through the tree's buffers, and
+# measure how far each gate lies from the farthest of them
 set gated 0
 set gates 0
+set farthest 0.0
+set farthest_gate ""
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
   set output [$inst findITerm GCLK]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} {
     continue
   }
   incr gates
+  set gate_box [$inst getBBox]
   set nets [list [$output getNet]]
   while {[llength $nets] > 0} {
     set next {}
@@ -90,6 +95,12 @@ foreach inst [[ord::get_db_block] getInsts] {
           }
         } else {
           incr gated
+          set box [$load getBBox]
+          set distance [expr {(abs([$box xMin] - [$gate_box xMin]) + abs([$box yMin] - [$gate_box yMin])) / double($dbu)}]
+          if {$distance > $farthest} {
+            set farthest $distance
+            set farthest_gate [$inst getName]
+          }
         }
       }
     }
@@ -102,6 +113,9 @@ if {[llength $gate_arrivals] > 0} {
     [llength $gate_arrivals] [lindex $gate_arrivals 0] [lindex $gate_arrivals end]]
 }
 puts "clock-tree: $gated sinks behind $gates clock gates of every clock"
+if {$gates > 0} {
+  puts [format "clock-tree: farthest sink from its gate %.0f um, behind %s" $farthest $farthest_gate]
+}
 if {[llength $sinks] == 0} {
   puts "clock-tree: FAIL, no clock pin is on core_clk"
   exit 1
