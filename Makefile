@@ -53,9 +53,9 @@ model-check:
 	python3 model/gen_cases.py --check
 
 # Landing checks
-ci: model-check bench eco-bench eco-bench-selftest grade-bench rev12-bench rev12-bench-selftest \
-	spares-report-selftest eco-paths-selftest stage-paths-selftest hold-compare-selftest test-mode test-mode-selftest \
-	place gates gates-selftest check-floorplan equiv-placed early
+ci: model-check bench eco-bench eco-bench-selftest grade-bench rev12-bench rev12-bench-selftest rev13-bench \
+	spares-report-selftest eco-paths-selftest stage-paths-selftest hold-compare-selftest check-hold-buffers-selftest \
+	test-mode test-mode-selftest rev13-test-mode place gates gates-selftest check-floorplan equiv-placed early rev13-early
 
 # Fail on a constraint that matches nothing, an unconstrained endpoint,
 # an illegal macro or a supply pin off the grid
