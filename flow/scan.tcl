@@ -262,16 +262,37 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Pick the split that gives each of a sorted list of coordinates its share
-proc split_at {values count} {
-  set n [llength $values]
+# Pick the split on coordinate index (0 for x, 1 for y) of a list of
+# {x y weight} items that gives the items below it a weight of count
+proc split_weighted {items index count} {
   if {$count <= 0} {
     return -1e12
   }
-  if {$count >= $n} {
-    return 1e12
+  set sorted [lsort -real -index $index $items]
+  set last [expr {[llength $sorted] - 1}]
+  set sum 0
+  for {set position 0} {$position <= $last} {incr position} {
+    set sum [expr {$sum + [lindex $sorted $position 2]}]
+    if {$sum >= $count} {
+      if {$position == $last} {
+        return 1e12
+      }
+      return [expr {([lindex $sorted $position $index] + [lindex $sorted [expr {$position + 1}] $index]) / 2.0}]
+    }
   }
-  return [expr {([lindex $values [expr {$count - 1}]] + [lindex $values $count]) / 2.0}]
+  return 1e12
+}
+
+# Place that decides the group of a clock gate: the macro whose read data
+# it clocks, else the gate itself
+proc gate_place {gate capture_macro} {
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    set flop [$load getInst]
+    if {![$load isOutputSignal] && [dict exists $capture_macro [$flop getName]]} {
+      return [dict get $capture_macro [$flop getName]]
+    }
+  }
+  return $gate
 }
 
 # Assign the flops to four groups by region, move the core and link clock
@@ -315,30 +336,6 @@ proc stitch_scan_chains {chain_file} {
   }
   puts "scan: $total scan flops, [llength $movable] grouped by region, [join $fixed /] kept in groups 0 to 3 ($port_count at ports)"
 
-  # Split the movable flops south and north, then west and east, at the
-  # counts that fill every group to a quarter with its kept flops
-  lassign $fixed fixed0 fixed1 fixed2 fixed3
-  set ys {}
-  foreach inst $movable {
-    lappend ys [lindex [inst_center $inst] 1]
-  }
-  set south_count [expr {int(round(2 * $share - $fixed0 - $fixed3))}]
-  set y_split [split_at [lsort -real $ys] $south_count]
-  set south_xs {}
-  set north_xs {}
-  foreach inst $movable {
-    lassign [inst_center $inst] x y
-    if {$y < $y_split} {
-      lappend south_xs $x
-    } else {
-      lappend north_xs $x
-    }
-  }
-  set south_split [split_at [lsort -real $south_xs] [expr {int(round($share - $fixed0))}]]
-  set north_split [split_at [lsort -real $north_xs] [expr {int(round($share - $fixed1))}]]
-  puts [format "scan: regions split at y %.1f um, south at x %.1f um, north at x %.1f um" \
-    [expr {$y_split / $dbu}] [expr {$south_split / $dbu}] [expr {$north_split / $dbu}]]
-
   # Keep the capture flops of every SRAM in the group of their macro
   # A read that one group launches and the next captures has a quarter of the
   # scan period. In a layout where the split ran between u_ref1 and its
@@ -354,14 +351,57 @@ proc stitch_scan_chains {chain_file} {
       }
     }
   }
+
+  # Count each clock gate once, at its place, with the weight of the flops
+  # behind it, since they follow it to its group
+  # Split by the flops' own places, a trial layout put the 128 gates of the
+  # ADC FIFO together by their write decode, and its chains came out at 34%
+  # and 14% of the flops.
+  set items {}
+  set gate_weights [dict create]
+  foreach inst $movable {
+    set driver [net_driver [[$inst findITerm CLK] getNet]]
+    if {$driver ne "NULL" && [is_clock_gate [$driver getInst]]} {
+      dict incr gate_weights [[$driver getInst] getName]
+      continue
+    }
+    lassign [inst_center $inst] x y
+    lappend items [list $x $y 1]
+  }
+  dict for {name weight} $gate_weights {
+    lassign [inst_center [gate_place [$block findInst $name] $capture_macro]] x y
+    lappend items [list $x $y $weight]
+  }
+
+  # Split the movable flops south and north, then west and east, at the
+  # counts that fill every group to a quarter with its kept flops
+  lassign $fixed fixed0 fixed1 fixed2 fixed3
+  set south_count [expr {int(round(2 * $share - $fixed0 - $fixed3))}]
+  set y_split [split_weighted $items 1 $south_count]
+  set south_items {}
+  set north_items {}
+  foreach item $items {
+    if {[lindex $item 1] < $y_split} {
+      lappend south_items $item
+    } else {
+      lappend north_items $item
+    }
+  }
+  set south_split [split_weighted $south_items 0 [expr {int(round($share - $fixed0))}]]
+  set north_split [split_weighted $north_items 0 [expr {int(round($share - $fixed1))}]]
+  puts [format "scan: regions split at y %.1f um, south at x %.1f um, north at x %.1f um" \
+    [expr {$y_split / $dbu}] [expr {$south_split / $dbu}] [expr {$north_split / $dbu}]]
   puts "scan: [dict size $capture_macro] SRAM capture flops follow the region of their macro"
+  if {[dict size $gate_weights] > 0} {
+    puts "scan: [dict size $gate_weights] clock gates carry [tcl::mathop::+ {*}[dict values $gate_weights]] flops to their group"
+  }
 
   # Move every sink of the core muxes (flops, gates and SRAMs) and of link
   # muxes 0 to 2, but for the port flops, to the mux of its region and kind
   set core_nets [group_clock_nets u_core_mux]
   set link_nets [group_clock_nets u_link_mux]
   set moved 0
-  set gates {}
+  set gates [dict create]
   foreach nets [list $core_nets [lrange $link_nets 0 2]] targets [list $core_nets $link_nets] {
     foreach net $nets {
       foreach iterm [$net getITerms] {
@@ -383,16 +423,11 @@ proc stitch_scan_chains {chain_file} {
         if {[is_clock_gate $inst]} {
           foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
             set flop [$load getInst]
-            if {[$load isOutputSignal] || ![is_flop $flop]} {
-              continue
-            }
-            if {[is_port_flop $flop]} {
+            if {![$load isOutputSignal] && [is_flop $flop] && [is_port_flop $flop]} {
               error "scan: port flop [$flop getName] is clocked by the gate [$inst getName]"
             }
-            if {[dict exists $capture_macro [$flop getName]]} {
-              set place [dict get $capture_macro [$flop getName]]
-            }
           }
+          set place [gate_place $inst $capture_macro]
         }
         lassign [inst_center $place] x y
         if {$y < $y_split} {
@@ -401,7 +436,7 @@ proc stitch_scan_chains {chain_file} {
           set group [expr {$x < $north_split ? 1 : 2}]
         }
         if {[is_clock_gate $inst]} {
-          lappend gates [list $inst $group]
+          dict set gates [$inst getName] [list $inst $group]
         }
         set target [lindex $targets $group]
         if {$target ne $net} {
@@ -505,7 +540,7 @@ proc stitch_scan_chains {chain_file} {
 
   # Give each clock gate the scan enable of the group it now belongs to
   set rewired 0
-  foreach item $gates {
+  foreach item [dict values $gates] {
     lassign $item gate group
     set enable [group_scan_enable $group]
     set test_pin [$gate findITerm SCE]
@@ -515,8 +550,8 @@ proc stitch_scan_chains {chain_file} {
       incr rewired
     }
   }
-  if {[llength $gates] > 0} {
-    puts "scan: [llength $gates] clock gates on the group clocks, $rewired moved to another group's scan enable"
+  if {[dict size $gates] > 0} {
+    puts "scan: [dict size $gates] clock gates on the group clocks, $rewired moved to another group's scan enable"
   }
 
   # Map the chains as stitched
