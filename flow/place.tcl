@@ -12,8 +12,9 @@ source $::env(PLACE_RC_TCL)
 # Keep pads, clock gates and probe cells out of repair
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp}
 
-# Place once to learn where the flops sit
+# Place once to learn where the flops sit, and put each clock gate with them
 global_placement -density 0.60
+place_gates_with_banks
 write_db $build_dir/3_1_global.odb
 
 # Group and stitch the chains by region
@@ -33,7 +34,9 @@ if {[info exists ::env(SPARE_TCL)] && $::env(SPARE_TCL) ne ""} {
   global_connect
 }
 
-# Repair slew, load and fanout, then legalize
+# Put the clock gates back with their banks, repair slew, load and fanout,
+# then legalize
+place_gates_with_banks
 repair_design
 detailed_placement
 check_placement

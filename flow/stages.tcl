@@ -253,3 +253,46 @@ proc run_hook {name} {
   }
 }
 
+# Move each clock gate that clocks flops to the median place of its flops,
+# so that its branch of the tree spans its own bank. The placer puts a gate
+# by its enable logic: the 128 gates of the ADC FIFO sat together by their
+# write decode. A gate that clocks no flop (the output clock gate) stays.
+proc place_gates_with_banks {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set distance 0.0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[$output getNet] getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isOutputSignal] || [[$load getMaster] findMTerm D] eq "NULL"} {
+        continue
+      }
+      set box [$load getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set middle [expr {[llength $xs] / 2}]
+    set x [lindex [lsort -integer $xs] $middle]
+    set y [lindex [lsort -integer $ys] $middle]
+    set box [$inst getBBox]
+    set distance [expr {$distance + (abs(([$box xMin] + [$box xMax]) / 2 - $x) + \
+      abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+    $inst setLocation [expr {$x - [$box dx] / 2}] [expr {$y - [$box dy] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  if {$moved > 0} {
+    puts [format "place: %d clock gates moved to their banks, %.0f um on average" $moved [expr {$distance / $moved}]]
+  }
+  return $moved
+}
