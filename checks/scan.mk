@@ -15,6 +15,14 @@ check-scan-capture-selftest:
 	    CHECK_BUILD=$(CHECK_BUILD)/selftest checks/scan_capture.sh,\
 	    ^scan-capture: group 2 .* no capture edge)
 
+# Fail on a clock gate of the ADC FIFO stuck open, in a layout with gates
+.PHONY: check-scan-capture-gate-selftest
+check-scan-capture-gate-selftest:
+	$(call expect_failure,check-scan-capture-gate,\
+	    SCAN_CAPTURE_FAULT=$(CHECK_CASES)/scan_capture_gate_open.sv SCAN_CHAINS=$(CHECK_CHAINS) \
+	    CHECK_BUILD=$(CHECK_BUILD)/selftest checks/scan_capture.sh,\
+	    ^scan-capture: group [0-3] .* errors [0-9]+ load. [1-9][0-9]* unload)
+
 # Fail on a map whose chains 1 and 2 name each other's pads and state a
 # length one short. The bad map is made from the chain map under test.
 .PHONY: check-scan-map-selftest

@@ -159,10 +159,44 @@ def reference(name):
     return f"dut.\\{name} "
 
 
+# Find the clock gate, if any, behind a flop's clock pin, through the
+# buffers and inverters of the tree
+gate_of_net = {}
+for name, (cell, pins) in instances.items():
+    if re.match(r"sg13g2_s?lgcp_\d", cell) and "GCLK" in pins:
+        gate_of_net[pins["GCLK"]] = name
+
+
+def clock_gate(net):
+    for _ in range(64):
+        if net in gate_of_net:
+            return gate_of_net[net]
+        driver = drivers.get(net)
+        if driver is None:
+            return None
+        cell, pins = instances[driver[0]]
+        if not re.match(r"sg13g2_(buf|inv)_\d", cell):
+            return None
+        net = pins.get("A", "")
+    return None
+
+
+# A gated flop takes its data input when its gate is open and keeps its
+# value when closed, and its gate's enable must be known from the chain too
+gate_of = {}
 known = []
 for name, index in sorted(index_of.items(), key=lambda item: item[1]):
     cell, pins = instances[name]
+    gate = clock_gate(pins.get("CLK", ""))
+    if gate:
+        gate_of[name] = gate
     result = cone(pins.get("D", ""), chain_of[name], [CELL_LIMIT])
+    if result and gate:
+        enable = cone(instances[gate][1].get("GATE", ""), chain_of[name], [CELL_LIMIT])
+        if enable:
+            result = (f"(({enable[0]}) ? ({result[0]}) : loaded[{index}])", result[1] | enable[1] | {name})
+        else:
+            result = None
     if result and 0 < len(result[1]) <= LEAF_LIMIT:
         known.append((index, result[0]))
 
@@ -184,7 +218,12 @@ with open(args.out, "w") as out:
 
     for name, index in sorted(index_of.items(), key=lambda item: item[1]):
         flop = reference(name)
-        out.write(f"always @(posedge {flop}.CLK) sample_flop({index}, {flop}.SCE, {flop}.D, {flop}.Q);\n")
+        if name in gate_of:
+            gate = reference(gate_of[name])
+            out.write(f"always @(posedge {gate}.CLK) sample_gated_flop({index}, {flop}.SCE, {gate}.GATE | {gate}.SCE, "
+                      f"{flop}.D, {flop}.Q);\n")
+        else:
+            out.write(f"always @(posedge {flop}.CLK) sample_flop({index}, {flop}.SCE, {flop}.D, {flop}.Q);\n")
 
     out.write("\ntask automatic expect_known();\n")
     for position, (index, expression) in enumerate(known):
@@ -193,4 +232,4 @@ with open(args.out, "w") as out:
     out.write("endtask\n")
 
 print(f"scan-capture: map of {sum(lengths)} flops in chains of {', '.join(map(str, lengths))}, "
-      f"{len(known)} with a capture value known from their own chain")
+      f"{len(gate_of)} behind clock gates, {len(known)} with a capture value known from their own chain")

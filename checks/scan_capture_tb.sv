@@ -84,6 +84,12 @@ module scan_capture_tb;
         held[index] = q;
     endfunction
 
+    // Record the edge at a gated flop's clock gate: the flop takes its data
+    // input where the gate is open and keeps its value where it is closed
+    function automatic void sample_gated_flop(int index, logic enable, logic open, logic d, logic q);
+        sample_flop(index, enable, (open === 1'b1) ? d : (open === 1'b0) ? q : 1'bx, q);
+    endfunction
+
     // Chain map: MAP_LENGTH, MAP_OFFSET, group_enable, a monitor on every
     // chain flop and expect_known, the capture value of the flops whose data
     // input depends on their own chain alone

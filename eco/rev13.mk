@@ -73,6 +73,11 @@ rev13-signoff-run: $(REV13_SRC)/design.json $(REV13_SYNTH_DIR)/wmsp_chip.v
 rev13-checks:
 	@$(REV13_MAKE) -k checks CHECK_BUILD=$(REV13_BUILD)/checks XPROP_FILE_LIST=$(REV13_SRC)/wmsp.f
 
+# See the capture check fail on a clock gate stuck open
+.PHONY: rev13-checks-selftest
+rev13-checks-selftest:
+	@$(REV13_MAKE) check-scan-capture-gate-selftest CHECK_BUILD=$(REV13_BUILD)/checks
+
 rev13-ir-maps:
 	@$(REV13_MAKE) ir-maps HANDOFF_LAYOUT=$(REV13_FLOW) \
 	    IR_FUNC_POWER=build/signoff/wmsp_125_rev13/power/instances.tsv IR_MAPS_RUNS=runs/ir_rev13_
@@ -98,7 +103,8 @@ rev13-power-units:
 # Revision 1.3 from synthesis to its sign-off, checks and maps
 rev13-signoff: rev13-views
 	@status=0; $(MAKE) -k rev13-signoff-run || status=1; \
-	    $(MAKE) -k rev13-spare-report rev13-checks rev13-ir-maps rev13-stage-paths rev13-power-units || status=1; \
+	    $(MAKE) -k rev13-spare-report rev13-checks rev13-checks-selftest rev13-ir-maps rev13-stage-paths \
+	        rev13-power-units || status=1; \
 	    exit $$status
 
 # Loads of every clock gate on the bench workload, in the RTL of the copy
