@@ -17,7 +17,9 @@ TIMING_INPUTS = $(SDC) $(SHIFT_SDC) $(wildcard constraints/*.tcl) $(wildcard $(d
 CTS_INPUTS = $(PLACE_DB) $(BACKEND_TCL) flow/cts.tcl $(TIMING_INPUTS) $(PRE_CTS_TCL) $(PNR_OPTIONS_TCL)
 GRT_INPUTS = $(FLOW_BUILD)/4_cts.sha256 $(BACKEND_TCL) flow/global_route.tcl \
 	$(TIMING_INPUTS) $(PRE_GLOBAL_ROUTE_TCL)
-ROUTE_INPUTS = $(FLOW_BUILD)/5_1_grt.sha256 $(BACKEND_TCL) flow/route.tcl $(TIMING_INPUTS)
+ANTENNA_ECO ?=
+ROUTE_INPUTS = $(FLOW_BUILD)/5_1_grt.sha256 $(BACKEND_TCL) flow/route.tcl $(TIMING_INPUTS) \
+	$(if $(ANTENNA_ECO),flow/route_def.tcl flow/antenna_pins.tcl flow/antenna_eco.tcl checks/views.tcl)
 FINISH_INPUTS = $(FLOW_BUILD)/5_route.sha256 $(BACKEND_TCL) flow/finish.tcl flow/extract.tcl $(TIMING_INPUTS) \
 	$(PNR_OPTIONS_TCL) $(EXTRACT_RULES)
 GDS_INPUTS = $(FLOW_BUILD)/6_finish.sha256 flow/gds.py flow/fill.py
@@ -75,6 +77,32 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.sha256 $(FLOW_BUILD)/4_cts.odb
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.sha256 $(FLOW_BUILD)/5_1_grt.odb
 	$(call run_stage,route,5_route,$(PNR_WIDE))
 	@$(call STAGE_FIGURES,5_route)
+	$(if $(ANTENNA_ECO),$(call antenna_eco))
+
+# Check the routed antennas as OpenROAD counts them, with the metal inside
+# the SRAM pins, and put a diode beside each pin over a ratio
+ANTENNA_SETTINGS = ANTENNA_DEF=$(FLOW_BUILD)/5_route.def ANTENNA_REPORT=$(FLOW_BUILD)/5_route_antenna_openroad.rpt \
+	ANTENNA_PINS=$(FLOW_BUILD)/5_route_antenna_pins.txt
+define antenna_eco
+	@$(PNR) flow/route_def.tcl > $(FLOW_BUILD)/5_route_def.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/5_route_def.log; exit 1; }
+	@$(ANTENNA_SETTINGS) openroad -no_splash -exit flow/antenna_pins.tcl > $(FLOW_BUILD)/5_route_antenna.log 2>&1 || \
+	    { tail -n 20 $(FLOW_BUILD)/5_route_antenna.log; exit 1; }
+	@grep '^antenna-pins:' $(FLOW_BUILD)/5_route_antenna.log
+	@if [ -s $(FLOW_BUILD)/5_route_antenna_pins.txt ]; then \
+	    echo "flow: antenna diodes, log in $(FLOW_BUILD)/5_route_eco.log"; \
+	    cp $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route_before_eco.odb; \
+	    ANTENNA_PINS=$(FLOW_BUILD)/5_route_antenna_pins.txt $(PNR_WIDE) flow/antenna_eco.tcl > $(FLOW_BUILD)/5_route_eco.log 2>&1 || \
+	        { tail -n 20 $(FLOW_BUILD)/5_route_eco.log; exit 1; }; \
+	    grep -E '^antenna-eco:|DRT-0199' $(FLOW_BUILD)/5_route_eco.log | tail -n 6; \
+	    $(ANTENNA_SETTINGS) ANTENNA_PINS=$(FLOW_BUILD)/5_route_antenna_pins_after.txt \
+	        openroad -no_splash -exit flow/antenna_pins.tcl > $(FLOW_BUILD)/5_route_antenna_after.log 2>&1 || \
+	        { tail -n 20 $(FLOW_BUILD)/5_route_antenna_after.log; exit 1; }; \
+	    grep '^antenna-pins:' $(FLOW_BUILD)/5_route_antenna_after.log; \
+	    if [ -s $(FLOW_BUILD)/5_route_antenna_pins_after.txt ]; then \
+	        echo "flow: FAIL, pins over an antenna ratio after the diodes"; exit 1; \
+	    fi; \
+	fi
+endef
 
 $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/6_finish.sha256 $(FLOW_BUILD)/5_route.odb
 	$(call run_stage,finish,6_finish,$(PNR))
