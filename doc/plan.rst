@@ -1442,14 +1442,15 @@ SRAM wrappers  17    736    read capture of each port, loaded one    4.37 mW
                             state, counters
 ``calib``      11    319    eight queue entries, first stage,        1.88 mW
                             reference readback
-``mbist``      3     298    sequencer, signatures and fail           1.88 mW
-                            registers, idle outside BIST
+``mbist``      15    298    sequencer, the signature of each macro   1.84 mW
+                            and the fail registers, idle outside
+                            BIST
 ``spi_regs``   10    164    configuration, control, errors,          1.01 mW
                             reference address and data
 ``out_tx``     10    185    four queue entries, pointers, void       0.87 mW
                             counter
 ``sequencer``  4     93     configuration, step, tail, row           0.56 mW
-All            269   7,438                                           41.5 mW
+All            281   7,438                                           41.5 mW
 ============== ===== ====== ======================================== ==========
 
 The formula is an upper bound, because it counts the whole tree share of
@@ -1475,20 +1476,31 @@ Scan
 ----
 
 Every gate takes its shift group's staged scan enable on its test-enable
-pin, so shift and capture clock every flop of the bank. The scan stitch
-moves each gate to the group of its region, or of the macro whose read data
-it clocks, with its whole bank behind it, and joins its test enable to that
-group's enable. A port flop behind a gate stops the stitch. Revision 1.3's
+pin, so shift clocks every flop of the bank, and in the capture cycle the
+gate's own enable decides, as it does in the chip. The scan stitch moves
+each gate to the group of its region, or of the macro whose read data it
+clocks, with its whole bank behind it, and joins its test enable to that
+group's enable. The regions are split by weight, each gate counting once at
+its place with the flops behind it, so that the four chains stay near a
+quarter each. A port flop behind a gate stops the stitch. Revision 1.3's
 layout also counts a flop one logic cell behind an input pad as a port flop
 (``SCAN_PORT_LEVELS = 1``), because a trial layout that moved the ADC valid
 flop to another group missed its shift-mode input budget by 7.1 ns.
+
+The scan capture check samples a gated flop at its gate's clock: the flop
+takes its data input where the gate is open and keeps its value where it is
+closed.
 
 Layout
 ------
 
 Revision 1.3 is laid out like the spare base (``make rev13``, in
 ``build/r13``): release 1.0's outline, pins and pad order, the grade's stage
-settings, the same spare fabric derivation and decap cells. The tree is
-built through the gates, which the placer puts beside their banks. The
-project's clock tree check counts the sinks behind the gates and reports
-the gates' own clock pins apart from the skew.
+settings, the same spare fabric derivation and decap cells. The placer puts
+a gate by its enable logic, which left the ADC FIFO's 128 gates together
+by their write decode, so after each global placement every gate that
+clocks flops is moved to the median place of its flops. The tree is then
+built through the gates, each branch behind a gate spanning its own bank.
+The project's clock tree check counts the sinks behind the gates, reports
+the gates' own clock pins apart from the skew, and reports how far the
+farthest sink lies from its gate.
