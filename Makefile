@@ -32,7 +32,7 @@ help:
 	@echo "make grade-src | grade-synth | grade | grade-signoff | grade-bench"
 	@echo "make spares | spares-signoff | spares-report"
 	@echo "make rev12-src | rev12-synth | rev12-bench | rev12-plan | rev12 | rev12-signoff"
-	@echo "make rev13-src | rev13-synth | rev13-bench | rev13 | rev13-signoff"
+	@echo "make rev13-src | rev13-synth | rev13-bench | rev13-gate-plan | rev13 | rev13-signoff"
 
 # Run the sign-off command's lock, design, bench, coverage and mutant checks
 bench:
@@ -83,8 +83,9 @@ gates-selftest: $(FLOW_BUILD)/3_place.odb
 
 # Rebuild every result from the RTL to the GDS, then run two parts side by
 # side. The first is release 1.0's whole sign-off, the project's own checks
-# and the IR maps on that layout, and then the revision 1.1 ECO on it with
-# its sign-off, checks and maps; the ECO's timing round reads release 1.0's
+# and the IR maps on that layout, then the revision 1.1 ECO on it with its
+# sign-off, checks and maps, and then revision 1.3's layout with its
+# sign-off, checks and maps; the ECO's timing round reads release 1.0's
 # sign-off parasitics, so it follows that run, and runs even where release
 # 1.0 has failed a check. The second is the 125 MHz layouts one after the
 # other, each with its sign-off, checks, maps and stage comparison: the
@@ -100,7 +101,8 @@ signoff: gds views eco-src grade-synth grade-liberty
 .PHONY: signoff-release signoff-125
 signoff-release:
 	@status=0; $(MAKE) -j1 -k signoff-run checks ir-maps || status=1; \
-	    $(MAKE) -j1 eco-signoff || status=1; exit $$status
+	    $(MAKE) -j1 eco-signoff || status=1; \
+	    $(MAKE) -j1 rev13-signoff || status=1; exit $$status
 
 signoff-125:
 	@mkdir -p $(GRADE_BUILD)

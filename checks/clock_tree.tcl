@@ -64,7 +64,7 @@ foreach pin [get_pins -hierarchical {*/CLK */GATE */A_CLK */B_CLK}] {
 }
 
 # Count the sinks behind each clock gate, through the tree's buffers, and
-# measure how far each gate lies from the farthest of them
+# measure how far each gate lies from the farthest register behind it
 set gated 0
 set gates 0
 set farthest 0.0
@@ -93,6 +93,8 @@ foreach inst [[ord::get_db_block] getInsts] {
               lappend next [$loadout getNet]
             }
           }
+        } elseif {[[$load getMaster] findMTerm CLK] eq "NULL"} {
+          incr gated
         } else {
           incr gated
           set box [$load getBBox]
@@ -114,7 +116,7 @@ if {[llength $gate_arrivals] > 0} {
 }
 puts "clock-tree: $gated sinks behind $gates clock gates of every clock"
 if {$gates > 0} {
-  puts [format "clock-tree: farthest sink from its gate %.0f um, behind %s" $farthest $farthest_gate]
+  puts [format "clock-tree: farthest register from its gate %.0f um, behind %s" $farthest $farthest_gate]
 }
 if {[llength $sinks] == 0} {
   puts "clock-tree: FAIL, no clock pin is on core_clk"

@@ -104,7 +104,7 @@ rev13-power-units:
 rev13-signoff: rev13-views
 	@status=0; $(MAKE) -k rev13-signoff-run || status=1; \
 	    $(MAKE) -k rev13-spare-report rev13-checks rev13-checks-selftest rev13-ir-maps rev13-stage-paths \
-	        rev13-power-units || status=1; \
+	        rev13-hold-compare rev13-power-units || status=1; \
 	    exit $$status
 
 # Loads of every clock gate on the bench workload, in the RTL of the copy
