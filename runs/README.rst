@@ -40,6 +40,10 @@ R5   ebab9bf  1     release   +0.199   0.000    +0.047   --       0     0.955 mm
 R5b  ebab9bf  1     sign-off  +0.199   0.000    +0.047   --       0     0.955 mm2, 56%         spares-rev12.rst, SIGNOFF PASS, spare base on R5's layout
 R6   523735e  1     release   --       --       --       --       --    --                    spares-rev12.rst, stopped by a machine shutdown
 R7   e9cd957  1     release   +0.199   0.000    +0.047   --       0     0.955 mm2, 56%         spares-rev12.rst, SIGNOFF PASS all five, release 1.3
+Q1   ae55e18  1     sign-off  +0.507   0.000    +0.068   --       0     0.807 mm2, 52.5%       power-rev13.rst, revision 1.3, 20.92 mW, 3 checks failed
+L2   (note)   1     route     +0.446   0.000    +0.065   --       0     0.807 mm2, 52.5%       power-rev13.rst, chains by weight, tree still deep
+Q2   c510216  1     sign-off  --       --       --       --       0     0.809 mm2, 52.5%       power-rev13.rst, gates with their banks, antenna failed, stopped
+Q3   cecf3e0  1     sign-off  +0.449   0.000    +0.049   --       0     0.809 mm2, 52.5%       power-rev13.rst, SIGNOFF OPEN (mutants pending), 20.80 mW
 ==== ======== ===== ========= ======== ======== ======== ======== ===== ===================== ==============================
 
 Commands of a placement run, from the project's root (build/ is a link to a
@@ -51,7 +55,9 @@ folder outside the checkout):
        synth place gates check-floorplan
 
 Run P1 used a netlist synthesized from the tree of about 22:09 on the day of
-the first placement; its commit was not recorded.
+the first placement; its commit was not recorded. Run L2 was laid out from
+commit 45e4be2 with the weighted split of the scan regions that commit
+bfb8d16 then added; its setup and hold are the flow's final figures.
 
 Run P4 was meant for LANES 1, but the place target read the default
 netlist, a LANES 2 synthesis of about 22:30. The Makefile now takes the

@@ -207,6 +207,36 @@ The shift check read 0.42% at 1.25 times the shift power on both layouts.
 The VSS maps are ``ir_spares_func_VSS.png``, ``ir_spares_shift_VSS.png``,
 ``ir_rev12_func_VSS.png`` and ``ir_rev12_shift_VSS.png``.
 
+Revision 1.3
+------------
+
+Revision 1.3 is laid out anew in the same grid and feed points, with decap
+cells in the fill, and its clock gates cut the functional power to a third.
+Sign-off run Q3 (commit cecf3e0) read 0.12% (VDD 1.49 mV) in its ir check,
+and ``make rev13-ir-maps`` on the same layout gave::
+
+   ir-maps: func power 14.31 mW in the core
+   ir-maps: func VDD worst drop 1.49 mV (0.124% of 1.2 V)
+   ir-maps: func VSS worst drop 1.32 mV (0.110% of 1.2 V)
+   ir-maps: shift power 45.82 mW in the core
+   ir-maps: shift VDD worst drop 3.04 mV (0.253% of 1.2 V)
+   ir-maps: shift VSS worst drop 2.83 mV (0.236% of 1.2 V)
+
+Random-fill shift, in which every gate passes its clock, is now the worse
+mode on both rails. The shift check read 0.32% at 1.25 times the shift
+power. The functional figures rest on sign-off's power table, which
+undercounts the reference memories' reads (``runs/power-rev13.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision 1.3, functional VDD
+     - Revision 1.3, shift VDD
+   * - .. image:: ir_rev13_func_VDD.png
+     - .. image:: ir_rev13_shift_VDD.png
+
+The VSS maps are ``ir_rev13_func_VSS.png`` and ``ir_rev13_shift_VSS.png``.
+
 Changes to the shift check
 --------------------------
 

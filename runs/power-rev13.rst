@@ -65,3 +65,242 @@ enabled only in cycles with a read or a write (the activity of every
 ``A_MEN`` and ``B_MEN`` pin follows its read and write enables). The
 reference memories hold ``A_REN`` high while they are not enabled, which the
 macro's view charges at 0.35 pJ a cycle (44 uW each at 125 MHz).
+
+Gating plan
+-----------
+
+The plan (``doc/plan.rst``, Revision 1.3 clock gating) puts 281 gates on
+7,438 of the 8,146 functional flops. ``make rev13-gate-plan`` counts every
+gate's loads on the bench workload in the RTL and sums the saving by an
+upper-bound formula to 41.5 mW, which would leave 21.2 mW
+(``runs/gate-plan-rev13.txt``). The bench passes on the copy with 4,473
+cycles a frame, the same as revision 1.2, and the test-mode bench passes on
+its RTL (1,238 checks).
+
+First layout L1
+---------------
+
+L1 is the layout of commit ae55e18 with 269 gates, and Q1 its sign-off. The
+power goal was met at once: 20.92 mW against 62.65 mW. Q1 passed 28 checks
+and failed three (setup +0.507 ns, hold +0.068 ns):
+
+.. code-block:: text
+
+   FAIL  electrical   33 of 37 items passed
+     fail capacitance/func/slow_1p08V_125C: 2 pins over; worst
+       u_core.u_out_tx.ofifo_a_din[0]$_DFFE_PN0P_/Q 314.8 fF (at most 300)
+   FAIL  mutants      1 of 2 items passed
+     fail all: 80 % (at least 85), 24 of 30 caught
+   ERROR record       0 of 1 items passed
+     error run: runs/signoff.csv has no row for wmsp_125_rev13
+
+Four project checks failed on L1:
+
+- Shift groups: chain 0 held 2,779 flops (34.1%) and chain 3 1,149 (14.1%).
+  The placer had put the 128 gates of the ADC FIFO within 320 x 136 um by
+  their write decode, all in group 0's region, and each gate takes its whole
+  bank to its own group. The stitch now splits the regions by weight, each
+  gate counting once with its flops (commit bfb8d16).
+- Scan capture: all four groups captured unknown values. The check sampled
+  each flop at its own clock pin, where a closed gate gives no edge. It now
+  samples a gated flop at its gate's clock, with the data input where the
+  gate is open and the held value where it is closed (commit eff77bf).
+- Clock slew: ``clkbuf_leaf_8__00763_/A`` reached 0.266 ns at the slow
+  corner, on a gated branch that ran from the gate by the decode to its bank.
+- Utilization: 52.48% placed, under the 53% target by 0.52 points. The
+  gates remove 86,000 um2 of hold multiplexers from a netlist that keeps
+  release 1.0's outline (28,835 synthesized cells and 600,699 um2 without
+  buffers and ties, against 39,814 and 686,836 um2 for revision 1.2).
+
+The clock tree check passed (3.231 ns insertion, 0.437 ns skew), and the
+farthest flop behind a gate lay 1,111 um from it, behind the single gate of
+the 208 BIST signature flops, which sit by the 13 macros.
+
+Trial layouts L2 and L3
+-----------------------
+
+L2 (weighted split) gave chains of 25.2, 24.7, 25.5 and 24.6%, but its tree
+was still deep: 3.297 ns insertion and 0.414 ns skew in the clock tree
+check, with the gates by their enable logic. L3 (commit c510216) moves every
+gate that clocks flops to the median place of its flops after each global
+placement, and gives each BIST signature its own gate by its macro. Its
+flow figures went from 3.398 to 3.110 ns insertion and from 0.423 to
+0.222 ns skew. Every project check passed on L3, the utilization at 52.53%
+placed (0.03 points above the check's floor) and 53.9% routed, the capture
+check with 302 capture values known from the chains.
+
+L3's sign-off Q2, stopped once its antenna check had failed, passed the
+electrical check (the ``ofifo_a_din`` load of L1 came from a placement that
+L3 no longer has) and failed one antenna ratio:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed
+     fail nets: 1 nets break an antenna rule: net3078 on Metal4 at
+       u_core.u_lmap2.u_macro/A_BIST_ADDR[2] (ratio 241.70, at most 200.00)
+
+The router's own check counted 172.5 at that pin and passed it. Sign-off
+also counts the metal inside the macro's pin (``ANTENNAPARTIALMETALAREA``,
+14.2 um2 on Metal2 and Metal3 against a gate area of 0.20 um2), which adds
+about 70 to the ratio. The routed layout of revision 1.3 is now checked by
+OpenROAD as sign-off does, and a diode takes the place of the nearest decap
+beside each pin over a ratio before the net is routed again
+(``flow/antenna_eco.tcl``, commit 36e7dc2). On L3 it placed one diode
+9.3 um from the pin and left no pin over a ratio. Release 1.0, the grade
+and the spare base have no pin over a ratio by the same check.
+
+Sign-off Q3
+-----------
+
+Q3 is the sign-off of the final layout, L3 with the antenna diode, at
+commit cecf3e0 (``make rev13-signoff-run SIGNOFF_FLAGS=--record``). It ended
+SIGNOFF OPEN: 29 checks passed, the goal of 50 mW among them, and only the
+mutation bar is open, on the pending list:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  power        5 of 5 items passed
+   OPEN  mutants      1 of 2 items passed
+     fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+   PASS  goals ...
+   SIGNOFF OPEN wmsp_125_rev13 (not signed off): 29 passed; open: mutants;
+     not applicable: rebuilt, levels, faults, record
+
+The record check wrote revision 1.3's 15 figures to ``runs/signoff.csv``.
+The mutation draw over the gated RTL left six survivors of 30 (and three of
+20 in control logic, where the bar is met at 17). They are the same in Q1
+and Q3:
+
+====== ====================================================================
+Number Change
+====== ====================================================================
+2      ``features.sv:235``, bit 5 of a 6-bit field of queue entry 2 stuck at 0
+5      ``calib.sv:460``, bit 64 of the calibration queue stuck at 1
+9      ``sram_1p_512x16.sv:49``, ``u_free.read_q`` never reset
+10     ``clock_gate.sv:10``, a map word gate's test pin stuck at 0
+19     ``labeler_opcount.sv:44``, ``push`` stuck at 1 in the remaining count
+20     ``sram_2p_256x32.sv:118``, ``b_bist_men`` stuck at 1 in the port B
+       read flag of the output FIFO
+====== ====================================================================
+
+Revision 1.3 runs revision 1.2's bench with only ``REVISION`` changed, so
+that the workload and its activity stay those of revision 1.2, and no test
+was added to answer them. Survivor 10 shows only when the gate's test pin
+rises, which ``scan_en`` and ``test_mode``, held at 0 by ``[[inserted]]``,
+never let it do in the bench; sign-off did not set it aside. Survivors 9
+and 94 (control) are the same missing resets that equivalence runs m10 and
+m94 showed harmless on release 1.0's RTL given the reset protocol
+(``runs/mutants.rst``); those runs were not repeated on revision 1.3's RTL.
+Even with survivor 10 set aside the bar would be missed at 25 of 30.
+
+The flow's routed stage agreed with Q3 within 0.011 ns on its ten worst
+setup and ten worst hold endpoints (``make rev13-stage-paths``). None of
+them is a gate's enable: the worst clock gating check has +1.428 ns of setup
+slack (``u_features.g_queue[0]`` gate, functional mode, slow corner) and
++0.180 ns of hold slack (the ``out_clk`` gate, fast corner).
+``make rev13-hold-compare`` timed all 105,588 hold endpoints of four modes
+with the flow's parasitics: PASS, worst +0.0555 ns against sign-off's
++0.0494 ns.
+
+Every project check passed on the final layout: scan shift of all four
+chains (2,050, 2,037, 2,032 and 2,020 flops), scan capture in every group,
+BIST on the netlist, the reset check on the RTL and the netlist, utilization
+(52.53% placed, 53.9% routed), clock tree, hold buffers (2.31%), shift
+groups (24.8 to 25.2%), shift IR, clock slew, signal layers and the spare
+report (59 groups, 1,534 cells, every cell within 400 um of a group). The
+new capture selftest failed on its gate stuck open, as it must. The
+test-mode bench passed on revision 1.3's RTL (1,238 checks) in the CI run
+of the same commit, which took 13 minutes.
+
+Revision 1.2 against revision 1.3
+---------------------------------
+
+Sign-off's figures, and the project's checks on the same layouts (revision
+1.2 from run R7 at commit e9cd957, revision 1.3 from Q3):
+
+====================================== ================ ================
+figure                                 revision 1.2     revision 1.3
+====================================== ================ ================
+power, dense workload, typical corner  62.65 mW         20.80 mW
+internal / switching / leakage         47.28 / 15.23 /  11.84 / 8.82 /
+                                       0.137 mW         0.143 mW
+clock network                          15.27 mW         5.92 mW
+sequential                             35.61 mW         6.10 mW
+combinational                          1.93 mW          1.61 mW
+SRAM macros                            3.48 mW          0.81 mW
+pads                                   6.36 mW          6.36 mW
+setup, worst of every mode and corner  +0.199 ns        +0.449 ns
+hold, worst of every mode and corner   +0.047 ns        +0.049 ns
+synthesized cells                      42,665           29,973
+placed cells, cell area                55,320,          43,451,
+                                       955,282 um2      874,321 um2
+clock gates, flops behind them         1 (out_clk), 0   282, 7,438
+clock tree buffers                     1,616            2,353
+core_clk insertion and skew, slow      2.951, 0.194 ns  3.053, 0.277 ns
+hold buffers                           1.93%            2.31%
+random-fill shift power                65.43 mW         59.25 mW
+static IR drop, functional, VDD        0.41% (4.86 mV)  0.12% (1.49 mV)
+static IR drop, shift at 1.25 times    0.42%            0.32%
+====================================== ================ ================
+
+By unit and cell group (``make power-units``, sign-off's instance power):
+
+================================ ============ ============
+group                            rev. 1.2 mW  rev. 1.3 mW
+================================ ============ ============
+clock tree buffers               15.214       5.322
+adc_rx flops                     10.209       2.145
+labeler flops                    8.885        1.231
+pads                             6.360        6.362
+SRAM wrapper flops               3.788        0.278
+features flops                   3.774        0.218
+calib flops                      2.394        1.061
+closer flops                     1.932        0.036
+mbist flops                      1.596        0.003
+out_tx flops                     1.213        0.629
+repair and hold buffers          1.000        0.823
+spi_regs flops                   0.918        0.055
+logic cells                      0.816        0.667
+sequencer flops                  0.760        0.306
+clock gates                      0.003        0.543
+SRAM ref0 to ref3, each          0.728        0.061
+SRAM ofifo                       0.238        0.238
+clock_reset flops and logic      0.180        0.176
+SRAM lmap0 to lmap2, each        0.096        0.096
+SRAM feat0 to feat2, each        0.012        0.012
+decap, fill, ties and diodes     0.121        0.127
+all                              62.652       20.800
+================================ ============ ============
+
+The reference memories' figure fell from 0.728 to 0.061 mW each although
+they are read as often as before (``A_MEN`` high in 8.0% of the cycles in
+both revisions). Sign-off's power check takes the probability of the
+macro's read state from the ``A_MEN``, ``A_WEN`` and ``A_REN`` activities
+as if they were independent, and ``A_REN`` now follows ``A_MEN``, so a read
+counts as 0.080 x 0.074 of the cycles in place of 0.080. Counted at their
+access rate, about 0.64 mW each, the four memories add about 2.3 mW, and
+revision 1.3 draws about 23.1 mW. The label map, feature and output FIFO
+memories, whose read enables already followed their macro enables, are
+undercounted in the same way in both revisions. The goal is met either
+way.
+
+The gates' own clock pins and the deeper tree behind them cost 0.1 ns of
+insertion and 0.08 ns of skew. The extra clock buffers sit behind the
+gates, so they switch only while their bank loads. The SRAM read paths that
+bound revision 1.2 no longer pass a hold multiplexer into their capture
+registers, and setup is 0.25 ns better. The functional drop is 1.49 mV on
+VDD and 1.32 mV on VSS; the voltage maps are ``runs/ir_rev13_*.png``
+(``make rev13-ir-maps``).
+
+Open items
+----------
+
+- The mutation bar (26 of 30) is missed at 24, as above, and stays pending
+  until the bench may answer the survivors.
+- Placed utilization is 52.53%, 0.03 points above the check's floor of
+  52.5%: the gates removed cells from a netlist whose outline is release
+  1.0's.
+- Sign-off's macro power counts correlated enables as independent, as
+  above.
+- The functional IR drop figure and maps rest on that power figure.

@@ -11,8 +11,48 @@ the core clock at 118 MHz. The 125 MHz grade is revision 1.1 laid out again at
 8.0 ns in the same outline and pad ring ([grade/](grade/README.rst)), the spare
 base is that grade with a fabric of spare cells and decap cells, and revision
 1.2 is a metal-only change of the spare base ([eco/](eco/README.rst)).
+Revision 1.3 is revision 1.2's function with clock gates on 7,438 of its
+8,146 flops, laid out again like the spare base, and draws a third of
+revision 1.2's power.
 
-![Routed layout of revision 1.2](runs/routed_rev12.png)
+![Routed layout of revision 1.3](runs/routed_rev13.png)
+
+## Revision 1.3
+
+Revision 1.3 stops the clock of every register bank in the cycles in which
+the bank does not load: 281 gates, each the RTL's `clock_gate` with its
+bank's load enable and its shift group's scan enable, and reads `REVISION`
+0x0103 ([doc/plan.rst](doc/plan.rst), Revision 1.3 clock gating). Its
+measurement, trials and sign-off are in
+[runs/power-rev13.rst](runs/power-rev13.rst). Sign-off run Q3 (commit
+cecf3e0) ended SIGNOFF OPEN: 29 checks passed and only the mutation bar is
+open, on the pending list (see Closed and open). Every project check passed
+on its layout. Release 1.4, the release run with revision 1.3, has not been
+run yet.
+
+| target | specification | revision 1.3 (Q3) | revision 1.2 (R7) |
+| --- | --- | --- | --- |
+| sign-off | SIGNOFF PASS | OPEN: 29 passed, mutants pending; record written | SIGNOFF PASS at release (R7) |
+| functional power, dense workload, 125 MHz | <= 50.0 mW (goal of revision 1.3) | 20.80 mW (about 23.1 mW with the reference memories' reads counted at their access rate) | 62.65 mW |
+| setup, every mode, slow corner, 5% OCV | slack >= 0 at 8.0 ns | +0.449 ns (label map SRAM reads); worst gate enable +1.428 ns | +0.199 ns |
+| hold, every mode, every corner | slack >= 0 | +0.049 ns (fast corner) | +0.047 ns |
+| flow against sign-off | within 0.05 ns | routed stage within 0.011 ns on the ten worst setup and ten worst hold endpoints; all 105,588 hold endpoints pass with the flow's parasitics | timing round within 0.008 ns |
+| pins and outline | release 1.0's ports, pins, pin order and outline | frozen check passed | unchanged |
+| frame time, dense 10 kHz workload | <= 11,800 cycles | 4,473 cycles | 4,473 cycles |
+| core_clk insertion and skew, slow | <= 3.5 ns, <= 0.6 ns | 3.053 ns, 0.277 ns; SRAM to capture flops 0.137 ns | 2.951 ns, 0.194 ns; 0.072 ns |
+| clock gates | every bank worth a gate, with its scan enable | 281 gates, 7,438 flops behind them, 2,353 tree buffers | 1 gate (out_clk), 1,616 tree buffers |
+| utilization | 53% at RTL freeze | 52.53% placed, 53.9% routed, in release 1.0's outline | 54.7%, 55.6% |
+| static IR drop, functional workload | <= 1.6% at its own power | 0.12% (VDD 1.49 mV), VSS 0.11% | 0.41% (VDD 4.86 mV), VSS 0.28% |
+| static IR drop, random-fill shift | <= 2% at 1.25 times its power | 0.32% (shift power 59.25 mW) | 0.42% (65.43 mW) |
+| hold buffers | < 10% of cell area | 2.31% | 1.93% |
+| shift group balance | no group over 30% | 24.8% to 25.2% | 24.1% to 25.9% |
+| scan, capture, BIST and reset on the final netlist | every chain, one capture per group, BIST and reset pass | chains of 2050/2037/2032/2020; all pass | all pass |
+| spare cells and decap | as the spare base | 59 groups, 1,534 cells; 164,855 decap cells | as the spare base |
+| coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | coverage passed; 24 of 30 (pending), 17 of 20 | 28 of 30, 14 of 20 |
+
+Every figure of the revision 1.3 column is run Q3's at commit cecf3e0, or
+the project's checks on the same layout; the revision 1.2 column is run
+R7's.
 
 ## Release 1.3
 
@@ -69,8 +109,33 @@ Closed:
   patches in `eco/`.
 - The hand-off views, IR maps, chain map and integration notes of every
   layout ([doc/integration.rst](doc/integration.rst), [runs/ir.rst](runs/ir.rst)).
+- Revision 1.3's power goal: 20.80 mW against at most 50.0 mW (run Q3,
+  commit cecf3e0), with every other sign-off check but the mutation bar and
+  every project check passed on its layout.
+- The hold-buffer check counts the cells that hold repair named and reports
+  the spare cells apart; the spare base's 1.93% never included the spare
+  delay cells.
 
 Open:
+
+- Release 1.4 (the release run of all six layouts with revision 1.3) has
+  not been run.
+- Revision 1.3's mutation check catches 24 of 30, where 26 are asked. Its
+  bench is revision 1.2's with only `REVISION` changed, so that the workload
+  and activity compare like for like, and no test answers the six
+  survivors of the new draw. It stands in `signoff/pending`, so revision
+  1.3 cannot pass at the release bars until the bench may answer them
+  ([runs/power-rev13.rst](runs/power-rev13.rst)).
+- Revision 1.3's placed utilization is 52.53%, 0.03 points above the
+  check's floor, because its gates removed cells from a netlist that keeps
+  release 1.0's outline.
+- Sign-off's power check counts an SRAM's read, write and enable pins as
+  independent, so memories whose read enable follows their macro enable are
+  undercounted: revision 1.3's reference memories show 0.061 mW each where
+  their reads come to about 0.64 mW, about 2.3 mW in all.
+- In scan capture a gated bank loads only where its own enable is high; the
+  gates' test pins take the staged scan enable, which is low in the
+  capture cycle.
 
 - The new flag of revision 1.2 needed no new register (`errors[4]` was
   already a scanned flop of the base), so stitching a spare scan flop into a
@@ -79,8 +144,8 @@ Open:
   read side, and their stages keep the platform's wire values and cell views,
   so that release 1.0 rebuilds with R1's checksums.
 - The 125 MHz layouts' margins are +0.199 to +0.230 ns setup on the label
-  maps' SRAM reads and +0.035 to +0.047 ns hold at the fast corner. Clocking
-  the SRAMs earlier was not tried.
+  maps' SRAM reads (+0.449 ns on revision 1.3) and +0.035 to +0.049 ns hold
+  at the fast corner. Clocking the SRAMs earlier was not tried.
 - Sign-off extracts the clock trunk's double-width wires at the resistance of
   the default width (1.6 times the drawn value on the longest trunk net), so
   its hold differs from the flow's by -0.128 to +0.052 ns on single endpoints
@@ -90,8 +155,8 @@ Open:
   hold endpoints at the drawn width and passed (worst +0.058, +0.038 and
   +0.058 ns, on run R7's layouts). Release 1.0 and revision 1.1 were not
   compared.
-- The release layouts keep plain fill; only the spare base and revision 1.2
-  hold decap cells.
+- The release layouts keep plain fill; only the spare base and revisions 1.2
+  and 1.3 hold decap cells.
 - Two mutation survivors are not answered (the free-label SRAM's read data and
   the record's saturation flag, each loaded in every cycle), so the control
   bar is met exactly at 14 of 20 ([runs/mutants.rst](runs/mutants.rst)).
@@ -111,13 +176,15 @@ platform from `$FLOW_HOME` (`/opt/orfs/flow`).
 | command | what it does |
 | --- | --- |
 | `make ci` | the landing checks: scenes, bench checks of every configuration, test-mode bench, placement gates, equivalence, early sign-off |
-| `make signoff` | all five layouts from RTL to views, sign-off, checks and IR maps, with `SIGNOFF_FLAGS=--record` or `--release` |
+| `make signoff` | all six layouts from RTL to views, sign-off, checks and IR maps, with `SIGNOFF_FLAGS=--record` or `--release` |
 | `make synth`, `make place`, `make gds` | release 1.0's synthesis, placement and finished layout |
 | `make views`, `make ir-maps` | hand-off views and voltage maps of a finished layout |
 | `make eco`, `make eco-signoff` | revision 1.1's ECO and its sign-off ([eco/](eco/README.rst)) |
 | `make grade`, `make grade-signoff` | the 125 MHz grade in `build/g125` and its sign-off |
 | `make spares`, `make spares-signoff` | the spare base in `build/g125s` and its sign-off |
 | `make rev12-plan`, `make rev12`, `make rev12-signoff` | revision 1.2's spares and nets, its metal-only ECO in `build/r12` and its sign-off |
+| `make rev13-gate-plan`, `make rev13`, `make rev13-signoff` | revision 1.3's gates and their expected saving, its layout in `build/r13` and its sign-off, checks and maps |
+| `make power-units POWER_RUN=build/signoff/NAME` | sign-off's power of one run by unit and cell group |
 | `make bench`, `make lint`, `make test-mode` | bench checks, lint and the test-mode bench |
 | `make checks`, `make eco-checks`, `make worst-paths` | the project's own checks and the worst paths |
 
