@@ -1423,7 +1423,9 @@ nothing, because the flops are held in reset.
 workload in which its enable is high (the RTL of the copy, at 8.0 ns), and
 ``make rev13-gate-plan`` joins the counts to each gate's bank in the
 synthesized netlist and sums the saving by the formula above
-(``runs/gate-plan-rev13.txt``, written by it). By unit:
+(``runs/gate-plan-rev13.txt``, written by it, lists every gate and then
+every gate of the RTL once with its copies, flops, loads and enable). By
+unit:
 
 ============== ===== ====== ======================================== ==========
 Unit           Gates Flops  Banks                                    Saving

@@ -119,7 +119,8 @@ rev13-gate-duty: $(REV13_SRC)/design.json
 REV13_BEFORE_MW = 62.652
 rev13-gate-plan: rev13-gate-duty $(REV13_SYNTH_DIR)/wmsp_chip.v
 	@python3 flow/gate_plan.py $(REV13_SYNTH_DIR)/wmsp_chip.v $(REV13_GATE_DUTY)/counts.txt \
-	    --before-mw $(REV13_BEFORE_MW) | tee $(REV13_BUILD)/gate_plan.txt; exit $${PIPESTATUS[0]}
+	    --before-mw $(REV13_BEFORE_MW) --rtl $(REV13_SRC)/wmsp.f | tee $(REV13_BUILD)/gate_plan.txt; \
+	    exit $${PIPESTATUS[0]}
 
 # Test-mode bench on the copy's RTL: every file of the list is replaced by
 # the copy's own

@@ -44,12 +44,66 @@ def read_netlist(path):
     return gates, flops
 
 
+def read_rtl(list_path):
+    """Return each module's text, from the RTL files of a file list"""
+    modules = {}
+    for line in open(list_path):
+        path = re.sub(r"//.*", "", line).strip()
+        if not path or not path.endswith(".sv"):
+            continue
+        text = open(path).read()
+        for match in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, re.S):
+            modules[match.group(1)] = match.group(2)
+    return modules
+
+
+def balanced(text, start):
+    """Return the text inside the parentheses that open at start"""
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == "(":
+            depth += 1
+        elif text[index] == ")":
+            depth -= 1
+            if depth == 0:
+                return text[start + 1:index]
+    return None
+
+
+def gate_enables(modules):
+    """Return the child module of every instance and the enable of every gate"""
+    children = {}
+    enables = {}
+    names = "|".join(sorted(modules, key=len, reverse=True))
+    for module, text in modules.items():
+        for match in re.finditer(rf"\b({names})\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s+(\w+)\s*\(", text):
+            children[(module, match.group(2))] = match.group(1)
+        for match in re.finditer(r"\bclock_gate\s+(\w+)\s*\(", text):
+            ports = balanced(text, match.end() - 1) or ""
+            enable = re.search(r"\.en\s*\(", ports)
+            if enable:
+                enables[(module, match.group(1))] = " ".join(balanced(ports, enable.end() - 1).split())
+    return children, enables
+
+
+def bank_of(instance, children, top="wmsp_chip"):
+    """Return the module and gate instance names of a gate's path"""
+    module = top
+    parts = instance.split(".")
+    for part in parts[:-1]:
+        child = children.get((module, re.sub(r"\[\d+\]$", "", part)))
+        if child:
+            module = child
+    return module, parts[-1]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="synthesized netlist")
     parser.add_argument("counts", help="loads and cycles of each gate on the workload")
     parser.add_argument("--goal-mw", type=float, default=50.0)
     parser.add_argument("--before-mw", type=float, required=True, help="power before the gates")
+    parser.add_argument("--rtl", help="file list of the RTL, whose gate enables are listed by bank")
     args = parser.parse_args()
 
     gates, flops = read_netlist(args.netlist)
@@ -80,7 +134,8 @@ def main():
         rows.append((instance, bank, duty, saving))
 
     # Print the gates by unit, then the sum against the goal
-    print(f"# Written by flow/gate_plan.py (make rev13-gate-plan) from {args.netlist} and {args.counts}")
+    print(f"# Written by flow/gate_plan.py (make rev13-gate-plan) from {args.netlist}, {args.counts}"
+          + (f" and {args.rtl}" if args.rtl else ""))
     units = collections.OrderedDict()
     print(f"{'gate':<58} {'flops':>6} {'loads':>7} {'saves uW':>9}")
     for instance, bank, duty, saving in rows:
@@ -96,6 +151,26 @@ def main():
         print(f"{unit:<20} {count:>6} {bank:>6} {saving / 1000:>9.2f}")
     total = sum(row[3] for row in rows) / 1000
     after = args.before_mw - total
+    # List each gate of the RTL once, with its copies, flops, loads and enable
+    if args.rtl:
+        children, enables = gate_enables(read_rtl(args.rtl))
+        banks = collections.OrderedDict()
+        for instance, bank, duty, saving in rows:
+            key = bank_of(instance, children)
+            entry = banks.setdefault(key, [0, 0, 0.0, 0.0])
+            entry[0] += 1
+            entry[1] += bank
+            entry[2] += duty
+            entry[3] += saving
+        print()
+        print(f"{'module':<16} {'gate':<22} {'copies':>6} {'flops':>6} {'loads':>7} {'saves uW':>9}  enable")
+        for (module, gate), (copies, bank, duty, saving) in banks.items():
+            if (module, gate) not in enables:
+                sys.exit(f"gate-plan: FAIL, no enable of {gate} found in module {module}")
+            print(f"{module:<16} {gate:<22} {copies:>6} {bank:>6} {100 * duty / copies:>6.2f}% {saving:>9.1f}  "
+                  f"{enables[(module, gate)]}")
+        print()
+
     print(f"gate-plan: {len(rows)} gates, {sum(row[1] for row in rows)} flops behind them, "
           f"{total:.2f} mW saved, {after:.2f} mW expected against the goal of {args.goal_mw:.1f} mW")
     if any(row[1] == 0 for row in rows):
