@@ -1455,6 +1455,13 @@ SRAM wrappers  17    736    read capture of each port, loaded one    4.37 mW
 All            281   7,438                                           41.5 mW
 ============== ===== ====== ======================================== ==========
 
+Units that idle between steps or frames are gated whole by their banks'
+gates rather than by one gate in front of them: the BIST controller's 298
+flops stop outside BIST, and 386 of the closer's 390 flops stop between its
+sweeps and records. A unit gate would add a second gate in every clock path
+of the unit, and a second level of tree balancing, to save only the few
+ungated flops that the bank gates leave running.
+
 The formula is an upper bound, because it counts the whole tree share of
 every stopped flop, while the tree above the gates keeps running. The goal
 of 50 mW asks for 12.7 mW, so even half of the estimate leaves 8 mW of
