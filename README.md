@@ -40,7 +40,7 @@ run yet.
 | pins and outline | release 1.0's ports, pins, pin order and outline | frozen check passed | unchanged |
 | frame time, dense 10 kHz workload | <= 11,800 cycles | 4,473 cycles | 4,473 cycles |
 | core_clk insertion and skew, slow | <= 3.5 ns, <= 0.6 ns | 3.053 ns, 0.277 ns; SRAM to capture flops 0.137 ns | 2.951 ns, 0.194 ns; 0.072 ns |
-| clock gates | every bank worth a gate, with its scan enable | 281 gates, 7,438 flops behind them, 2,353 tree buffers | 1 gate (out_clk), 1,616 tree buffers |
+| clock gates | every bank worth a gate, with its scan enable | 281 bank gates and the out_clk gate, 7,438 flops behind them, 2,353 tree buffers | the out_clk gate, 1,616 tree buffers |
 | utilization | 53% at RTL freeze | 52.53% placed, 53.9% routed, in release 1.0's outline | 54.7%, 55.6% |
 | static IR drop, functional workload | <= 1.6% at its own power | 0.12% (VDD 1.49 mV), VSS 0.11% | 0.41% (VDD 4.86 mV), VSS 0.28% |
 | static IR drop, random-fill shift | <= 2% at 1.25 times its power | 0.32% (shift power 59.25 mW) | 0.42% (65.43 mW) |
@@ -48,7 +48,7 @@ run yet.
 | shift group balance | no group over 30% | 24.8% to 25.2% | 24.1% to 25.9% |
 | scan, capture, BIST and reset on the final netlist | every chain, one capture per group, BIST and reset pass | chains of 2050/2037/2032/2020; all pass | all pass |
 | spare cells and decap | as the spare base | 59 groups, 1,534 cells; 164,855 decap cells | as the spare base |
-| coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | coverage passed; 24 of 30 (pending), 17 of 20 | 28 of 30, 14 of 20 |
+| coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.22% lines, 97.42% branches; 24 of 30 (pending), 17 of 20 | 99.25%, 97.76%; 28 of 30, 14 of 20 |
 
 Every figure of the revision 1.3 column is run Q3's at commit cecf3e0, or
 the project's checks on the same layout; the revision 1.2 column is run
