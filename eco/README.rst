@@ -20,6 +20,13 @@ File                       Content
                            revision
 ``rev12.mk``               revision 1.2's copy, synthesis and bench
 ``rev12_selftest.mk``      the selftest of revision 1.2's bench
+``rev13_rtl.patch``        revision 1.3: clock gates on the register banks,
+                           reference memory read enables and ``REVISION``
+                           0x0103
+``rev13_bench.patch``      revision 1.3: the bench expects ``REVISION``
+                           0x0103 and changes nothing else
+``rev13.mk``               revision 1.3's copy, gate plan, layout, sign-off
+                           and checks
 =========================  =====================================================
 
 The layout scripts of the ECO are ``flow/eco.tcl`` (query, gates, placement,
@@ -74,3 +81,25 @@ You can give a shorter list on the command line, for example to build the
 copy without the bench patch::
 
     make rev12-src REV12_PATCHES="eco/rev11_rtl.patch eco/rev11_bench.patch eco/rev12_rtl.patch"
+
+Revision 1.3
+------------
+
+Revision 1.3 keeps revision 1.2's function and stops the clock of every
+register bank in the cycles in which it does not load. Unlike revisions 1.1
+and 1.2 it is not an ECO: its copy (``build/r13/src``, revision 1.2's
+patches and its own) is synthesized and laid out anew with the spare base's
+settings in release 1.0's outline, pins and pad order. Its sign-off
+configuration is ``signoff/wmsp_125_rev13.toml``, the plan is in the design
+plan, section *Revision 1.3 clock gating*, and the runs are in
+``runs/power-rev13.rst``.
+
+=========================  ================================================================
+Target                     What it does
+=========================  ================================================================
+``make rev13-bench``       the lock, design and bench checks of the copy
+``make rev13-gate-plan``   each gate's loads on the workload, its bank and the saving
+``make rev13``             the layout in ``build/r13/flow``
+``make rev13-signoff``     views, sign-off, checks, IR maps, stage and hold comparisons and
+                           power by unit
+=========================  ================================================================
