@@ -44,6 +44,7 @@ Q1   ae55e18  1     sign-off  +0.507   0.000    +0.068   --       0     0.807 mm
 L2   (note)   1     route     +0.446   0.000    +0.065   --       0     0.807 mm2, 52.5%       power-rev13.rst, chains by weight, tree still deep
 Q2   c510216  1     sign-off  --       --       --       --       0     0.809 mm2, 52.5%       power-rev13.rst, gates with their banks, antenna failed, stopped
 Q3   cecf3e0  1     sign-off  +0.449   0.000    +0.049   --       0     0.809 mm2, 52.5%       power-rev13.rst, SIGNOFF OPEN (mutants pending), 20.80 mW
+Q4   5b3b8a3  1     sign-off  +0.449   0.000    +0.049   --       0     0.809 mm2, 52.5%       power-rev13.rst, Q3's layout at the release bars, only mutants failed
 ==== ======== ===== ========= ======== ======== ======== ======== ===== ===================== ==============================
 
 Commands of a placement run, from the project's root (build/ is a link to a

@@ -209,9 +209,32 @@ BIST on the netlist, the reset check on the RTL and the netlist, utilization
 (52.53% placed, 53.9% routed), clock tree, hold buffers (2.31%), shift
 groups (24.8 to 25.2%), shift IR, clock slew, signal layers and the spare
 report (59 groups, 1,534 cells, every cell within 400 um of a group). The
-new capture selftest failed on its gate stuck open, as it must. The
+new capture selftest failed on its gate stuck open, as it must. A one-off
+script (not committed) traced every gate of the final netlist back to its
+group clock and its test pin back to a group's staging flop: 281 of the 282
+gates take the scan enable of their own group. The other is release 1.0's
+``out_clk`` gate, which clocks no flop and takes group 0's enable on group
+3's clock, as in every earlier layout. The
 test-mode bench passed on revision 1.3's RTL (1,238 checks) in the CI run
 of the same commit, which took 13 minutes.
+
+Release bars
+------------
+
+Run Q4 took Q3's layout through sign-off at the release bars (``signoff run
+signoff/wmsp_125_rev13.toml ... --release``, commit 5b3b8a3, whose layout
+inputs are Q3's). Every check passed but the mutation bar, which the
+release bars do not let stand open, and the record check found all 17
+figures within Q3's record:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed
+     fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+   PASS  goals        3 of 3 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF FAIL wmsp_125_rev13 (not signed off): 30 passed; failed: mutants;
+     not applicable: rebuilt, levels, faults
 
 Revision 1.2 against revision 1.3
 ---------------------------------

@@ -27,8 +27,9 @@ measurement, trials and sign-off are in
 [runs/power-rev13.rst](runs/power-rev13.rst). Sign-off run Q3 (commit
 cecf3e0) ended SIGNOFF OPEN: 29 checks passed and only the mutation bar is
 open, on the pending list (see Closed and open). Every project check passed
-on its layout. Release 1.4, the release run with revision 1.3, has not been
-run yet.
+on its layout. At the release bars (run Q4, the same layout) every check
+but the mutation bar passed, the record included. Release 1.4, the release
+run with revision 1.3, has not been run yet.
 
 | target | specification | revision 1.3 (Q3) | revision 1.2 (R7) |
 | --- | --- | --- | --- |
