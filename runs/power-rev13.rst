@@ -236,6 +236,50 @@ figures within Q3's record:
    SIGNOFF FAIL wmsp_125_rev13 (not signed off): 30 passed; failed: mutants;
      not applicable: rebuilt, levels, faults
 
+Release run R8
+--------------
+
+Release run R8 was one ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of commit 8a3d498 with ``build/`` linked to an empty folder. It took
+200 minutes (12.7 GB largest process) and ended with make's exit status 2,
+because revision 1.3's sign-off failed its mutation bar
+(``signoff-R8.txt``, an excerpt of its log).
+
+* Release 1.0 (30 checks), revision 1.1, the 125 MHz grade, the spare base
+  and revision 1.2 (31 checks each) ended **SIGNOFF PASS** at the release
+  bars, every record with 17 of 17 figures within its limits.
+* Revision 1.3 ended **SIGNOFF FAIL**: 30 checks passed, its goals 3 of 3
+  (``power_mw`` 20.80 mW against at most 50.0) and its record 17 of 17, and
+  only the mutation bar failed, at 24 of 30 with the same six survivors as
+  Q1, Q3 and Q4 (2, 5, 9, 10, 19 and 20; 17 of 20 in control logic). The
+  release bars let no item stand open, so the pending row does not apply.
+* Every project check passed on all six layouts: scan shift through every
+  chain, scan capture, BIST, the reset check on RTL and netlist,
+  utilization, clock tree, hold buffers, shift groups, shift IR, clock slew
+  and signal layers; the spare report on the spare base and revision 1.3;
+  the stage comparison on the grade (0.029 ns), the spare base (0.042 ns)
+  and revision 1.3 (0.011 ns); the hold comparison on revision 1.3 (105,588
+  endpoints, worst +0.0555 ns); the ECO timing round against sign-off on
+  revision 1.1 (0.001 ns) and revision 1.2 (0.008 ns); the chain maps of
+  revision 1.1 and revision 1.2 equal those of their bases; the power sum
+  by unit on revision 1.3 equals sign-off's 20.800 mW. The three FAIL lines
+  among the checks are the selftests' bad inputs, each followed by its
+  selftest's PASS.
+* The final DEFs have the sha256 of the earlier builds: release 1.0
+  ``511b2b7b``, revision 1.1 ``acb312cf``, the grade ``5ffe3c1d``, the spare
+  base ``abcd47ee``, revision 1.2 ``856f34d7`` (R7) and revision 1.3
+  ``e37d35bc`` (Q3). The IR maps and pictures that make wrote are
+  byte-identical to the committed ones, and sign-off's figures equal R7's
+  and Q3's: setup +0.449 ns and hold +0.049 ns on revision 1.3, +0.199 and
+  +0.047 ns on the spare base and revision 1.2, +0.230 and +0.035 ns on the
+  grade, +0.244 and +0.063 ns on release 1.0 and revision 1.1.
+
+Release 1.4 is therefore not signed off: revision 1.3 passes every bar but
+the mutation bar, which its bench, fixed by this revision's terms as
+revision 1.2's with only ``REVISION`` changed, cannot answer. The bench
+already has the twelve runs that sign-off allows, so answering the
+survivors means adding checks inside existing runs.
+
 Revision 1.2 against revision 1.3
 ---------------------------------
 
@@ -319,8 +363,9 @@ VDD and 1.32 mV on VSS; the voltage maps are ``runs/ir_rev13_*.png``
 Open items
 ----------
 
-- The mutation bar (26 of 30) is missed at 24, as above, and stays pending
-  until the bench may answer the survivors.
+- The mutation bar (26 of 30) is missed at 24, as above (Q3, Q4 and the
+  release run R8), and stays pending until the bench may answer the
+  survivors; release 1.4 is not signed off while it stands.
 - Placed utilization is 52.53%, 0.03 points above the check's floor of
   52.5%: the gates removed cells from a netlist whose outline is release
   1.0's.

@@ -28,12 +28,23 @@ measurement, trials and sign-off are in
 cecf3e0) ended SIGNOFF OPEN: 29 checks passed and only the mutation bar is
 open, on the pending list (see Closed and open). Every project check passed
 on its layout. At the release bars (run Q4, the same layout) every check
-but the mutation bar passed, the record included. Release 1.4, the release
-run with revision 1.3, has not been run yet.
+but the mutation bar passed, the record included.
+
+Release 1.4 is not signed off. Its release run R8 (commit 8a3d498,
+[runs/signoff-R8.txt](runs/signoff-R8.txt)) was one `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone with `build/` linked to an empty
+folder, 200 minutes. Release 1.0, revision 1.1, the 125 MHz grade, the
+spare base and revision 1.2 ended **SIGNOFF PASS**; revision 1.3 ended
+**SIGNOFF FAIL** with 30 checks passed, its power goal and its record
+among them, and only the mutation bar failed (24 of 30, the same six
+survivors as Q3). Every project check passed on all six layouts, every
+final DEF has the checksum of its earlier build, and make ended with exit
+status 2 for revision 1.3's sign-off alone. Release 1.3 (below) stays the
+newest signed-off release.
 
 | target | specification | revision 1.3 (Q3) | revision 1.2 (R7) |
 | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | OPEN: 29 passed, mutants pending; record written | SIGNOFF PASS at release (R7) |
+| sign-off | SIGNOFF PASS | OPEN: 29 passed, mutants pending; record written. At release (R8): FAIL, 30 passed, mutants failed | SIGNOFF PASS at release (R7, R8) |
 | functional power, dense workload, 125 MHz | <= 50.0 mW (goal of revision 1.3) | 20.80 mW (about 23.1 mW with the reference memories' reads counted at their access rate) | 62.65 mW |
 | setup, every mode, slow corner, 5% OCV | slack >= 0 at 8.0 ns | +0.449 ns (label map SRAM reads); worst gate enable +1.428 ns | +0.199 ns |
 | hold, every mode, every corner | slack >= 0 | +0.049 ns (fast corner) | +0.047 ns |
@@ -52,8 +63,9 @@ run with revision 1.3, has not been run yet.
 | coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.22% lines, 97.42% branches; 24 of 30 (pending), 17 of 20 | 99.25%, 97.76%; 28 of 30, 14 of 20 |
 
 Every figure of the revision 1.3 column is run Q3's at commit cecf3e0, or
-the project's checks on the same layout; the revision 1.2 column is run
-R7's.
+the project's checks on the same layout; release run R8 (commit 8a3d498)
+rebuilt that layout with the same final DEF and gave the same figures. The
+revision 1.2 column is run R7's, which R8 repeated.
 
 ## Release 1.3
 
@@ -119,14 +131,17 @@ Closed:
 
 Open:
 
-- Release 1.4 (the release run of all six layouts with revision 1.3) has
-  not been run.
+- Release 1.4: its release run R8 (commit 8a3d498) signed off five of the
+  six layouts and failed revision 1.3 on its mutation bar alone, so
+  release 1.4 is not signed off.
 - Revision 1.3's mutation check catches 24 of 30, where 26 are asked. Its
   bench is revision 1.2's with only `REVISION` changed, so that the workload
   and activity compare like for like, and no test answers the six
   survivors of the new draw. It stands in `signoff/pending`, so revision
   1.3 cannot pass at the release bars until the bench may answer them
-  ([runs/power-rev13.rst](runs/power-rev13.rst)).
+  ([runs/power-rev13.rst](runs/power-rev13.rst)). The bench already has
+  the twelve runs that sign-off allows, so the answers would be checks
+  added inside existing runs, outside the workload's run.
 - Revision 1.3's placed utilization is 52.53%, 0.03 points above the
   check's floor, because its gates removed cells from a netlist that keeps
   release 1.0's outline.
