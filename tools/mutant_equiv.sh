@@ -5,7 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "${EQUIV_BUILD:-$root/build/mut7/equiv}"
 build=$(realpath "${EQUIV_BUILD:-$root/build/mut7/equiv}")
-list=$root/tests/equiv/proofs.txt
+list=${EQUIV_LIST:-$root/tests/equiv/proofs.txt}
 budget=${EQUIV_BUDGET_S:-600}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 libs="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
