@@ -36,6 +36,12 @@ $(REV13_SRC)/design.json: $(REV13_BUILD)/src.sha256
 rev13-bench: $(REV13_SRC)/design.json
 	signoff run signoff/wmsp_125_rev13.toml --only lock,design,bench --out build/signoff/r13-bench
 
+# Equivalence runs for mutation survivors of revision 1.3, on its copy. The
+# list names the copy's sources under build/r13/src.
+.PHONY: rev13-mutant-proofs
+rev13-mutant-proofs: $(REV13_SRC)/design.json
+	EQUIV_BUILD=$(REV13_BUILD)/equiv EQUIV_LIST=tests/equiv/rev13/proofs.txt tools/mutant_equiv.sh
+
 # Layout: the spare base's settings on revision 1.3's netlist
 REV13_FLOW = $(REV13_BUILD)/flow
 REV13_FLOW_VARS = $(filter-out FLOW_BUILD=% NETLIST=%,$(SPARES_FLOW_VARS)) FLOW_BUILD=$(REV13_FLOW) \

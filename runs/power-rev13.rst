@@ -191,8 +191,45 @@ rises, which ``scan_en`` and ``test_mode``, held at 0 by ``[[inserted]]``,
 never let it do in the bench; sign-off did not set it aside. Survivors 9
 and 94 (control) are the same missing resets that equivalence runs m10 and
 m94 showed harmless on release 1.0's RTL given the reset protocol
-(``runs/mutants.rst``); those runs were not repeated on revision 1.3's RTL.
+(``runs/mutants.rst``); they are repeated on revision 1.3's RTL below.
 Even with survivor 10 set aside the bar would be missed at 25 of 30.
+
+Equivalence runs on revision 1.3's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rev13-mutant-proofs`` runs the project's mutant proofs (the method of
+``runs/mutants.rst``) on revision 1.3's copy, with the list
+``tests/equiv/rev13/proofs.txt``. Its views are those of the earlier runs
+with the gates' test pins tied low, as in functional operation, and the
+RTL's clock gate wrapper in the sources; the proof checker reads the kit
+cell of each gate from its Liberty. Each view has a control, a mutant that
+really changes the unit, which must come out different. The runs were taken
+after release run R8, on the copy of commit 8a3d498 (the patches are
+unchanged since Q3):
+
+======== ============ ================== ========= ================== ======
+Run      View         Patch              Expected  Result             Time
+======== ============ ================== ========= ================== ======
+m9r13    free_view    m9_read_q_reset    equal     equal              1 s
+c_rq_r13 free_view    c_read_q_on_write  different different          0 s
+m94r13   calib_view   m94_ref_ack_reset  equal     equal              8 s
+c4r13    calib_view   c4_s3_tag          different different          1 s
+m19r13   labeler_view m19_opcount_push   equal     undecided (miss)   627 s
+c105r13  labeler_view c105_read_word     different different          451 s
+======== ============ ================== ========= ================== ======
+
+Survivor 9 and control survivor 94 are equal on revision 1.3's RTL given the
+reset protocol, as on release 1.0's. Survivor 19 writes the next push's
+cycle count into the first empty slot of the labeler's operation counter in
+every cycle, where the RTL writes it only on a push; the argument that a
+push always writes the slot again before it is read was not proved. The
+checker found the counter's ``remaining`` registers different (the empty
+slots) and no output difference in its runs, and ended undecided after
+627 s of a 1,500 s budget (a first run with 600 s ended the same way after
+552 s). The run stays in the list as a miss. Survivors 2, 5 and 20 were not
+given equivalence runs and are counted as gaps of the bench, and survivor 10
+is the test-pin case above. None of these runs changes sign-off's count,
+which replaces a survivor only on its own proof.
 
 The flow's routed stage agreed with Q3 within 0.011 ns on its ten worst
 setup and ten worst hold endpoints (``make rev13-stage-paths``). None of
@@ -366,6 +403,9 @@ Open items
 - The mutation bar (26 of 30) is missed at 24, as above (Q3, Q4 and the
   release run R8), and stays pending until the bench may answer the
   survivors; release 1.4 is not signed off while it stands.
+- The equivalence run of survivor 19 on revision 1.3's RTL is undecided and
+  stays in ``tests/equiv/rev13/proofs.txt`` as a miss, so
+  ``make rev13-mutant-proofs`` ends with one failed run.
 - Placed utilization is 52.53%, 0.03 points above the check's floor of
   52.5%: the gates removed cells from a netlist whose outline is release
   1.0's.

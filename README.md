@@ -141,7 +141,10 @@ Open:
   1.3 cannot pass at the release bars until the bench may answer them
   ([runs/power-rev13.rst](runs/power-rev13.rst)). The bench already has
   the twelve runs that sign-off allows, so the answers would be checks
-  added inside existing runs, outside the workload's run.
+  added inside existing runs, outside the workload's run. The project's equivalence
+  runs on revision 1.3's RTL (`make rev13-mutant-proofs`) show survivor 9
+  and control survivor 94 equal given the reset protocol; survivor 19's run
+  ended undecided and stays in the list as a miss.
 - Revision 1.3's placed utilization is 52.53%, 0.03 points above the
   check's floor, because its gates removed cells from a netlist that keeps
   release 1.0's outline.
