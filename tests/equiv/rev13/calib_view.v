@@ -1,4 +1,4 @@
-// Calibration ports for the mutant proofs
+// Calibration ports of revision 1.3 for the mutant proofs, scan off
 
 module calib_view (
     input  clk,

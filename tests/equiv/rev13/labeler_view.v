@@ -1,4 +1,4 @@
-// Labeler ports for the mutant proofs
+// Labeler ports of revision 1.3 for the mutant proofs, scan off
 
 module labeler_view (
     input  clk,
