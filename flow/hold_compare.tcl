@@ -12,7 +12,14 @@ set endpoint_path $::env(HOLD_COMPARE_ENDPOINTS)
 set out_path $::env(HOLD_COMPARE_OUT)
 set modes {func mbist shift capture}
 
-foreach path [list $layout_dir/final.odb $layout_dir/final_fast.spef $endpoint_path] {
+# The fast corner's parasitics: the layout's own, or those that
+# flow/hold_extract.tcl wrote for a layout whose stages write none
+set spef_path $layout_dir/final_fast.spef
+if {[info exists ::env(HOLD_COMPARE_SPEF)] && $::env(HOLD_COMPARE_SPEF) ne ""} {
+  set spef_path $::env(HOLD_COMPARE_SPEF)
+}
+
+foreach path [list $layout_dir/final.odb $spef_path $endpoint_path] {
   if {![file exists $path]} {
     puts "hold-compare: FAIL, missing input $path"
     exit 1
@@ -34,7 +41,8 @@ foreach mode $modes {
   puts "hold-compare: $mode constraints from $sdc"
   read_sdc -mode $mode $sdc
 }
-read_spef -name routed $layout_dir/final_fast.spef
+puts "hold-compare: parasitics from $spef_path"
+read_spef -name routed $spef_path
 foreach mode $modes {
   define_scene ${mode}_fast -mode $mode -liberty [dict get $corner_libs fast] -spef routed
 }

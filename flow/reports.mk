@@ -89,26 +89,51 @@ stage-paths-selftest:
 # endpoint has negative hold slack with the flow's parasitics or could not be
 # timed. Sign-off extracts the clock trunk's double-width wires at the
 # single width of its rule table (runs/extraction.rst), so this is the hold
-# check at the drawn width. It serves the layouts whose stages extract with
-# sign-off's rules and write corner parasitics (the 125 MHz grade and its
-# spare base); release 1.0's stages do neither, and it stops there with a
-# missing input.
+# check at the drawn width. It reads the corner parasitics of layouts whose
+# stages extract with sign-off's rules (the 125 MHz layouts). Release 1.0's
+# stages and revision 1.1's ECO keep the platform's extraction and write
+# none, so release-hold-compare and eco-hold-compare first extract their
+# final databases as those stages do (flow/hold_extract.tcl), into the
+# comparison's own folder, and leave the layouts untouched.
 HOLD_COMPARE_FLOW ?= $(FLOW_BUILD)
 HOLD_COMPARE_SIGNOFF ?= build/signoff/wmsp/timing
+HOLD_COMPARE_SPEF ?=
 HOLD_COMPARE_DIR = $(HOLD_COMPARE_FLOW)/hold_compare
-.PHONY: hold-compare hold-compare-selftest
+.PHONY: hold-compare hold-compare-selftest hold-extract release-hold-compare eco-hold-compare
 hold-compare:
 	@mkdir -p $(HOLD_COMPARE_DIR)
 	@python3 flow/hold_compare.py endpoints $(HOLD_COMPARE_SIGNOFF) $(HOLD_COMPARE_DIR)/endpoints.tsv
 	@echo "hold-compare: timing the endpoints, log in $(HOLD_COMPARE_DIR)/hold_compare.log"
 	@HOLD_COMPARE_LAYOUT=$(HOLD_COMPARE_FLOW) HOLD_COMPARE_ENDPOINTS=$(HOLD_COMPARE_DIR)/endpoints.tsv \
-	    HOLD_COMPARE_OUT=$(HOLD_COMPARE_DIR)/joined.tsv \
+	    HOLD_COMPARE_OUT=$(HOLD_COMPARE_DIR)/joined.tsv HOLD_COMPARE_SPEF=$(HOLD_COMPARE_SPEF) \
 	    $(PNR) flow/hold_compare.tcl > $(HOLD_COMPARE_DIR)/hold_compare.log 2>&1 || \
 	    { tail -n 10 $(HOLD_COMPARE_DIR)/hold_compare.log; echo "hold-compare: FAIL, the session stopped"; exit 1; }
 	@grep -q '^hold-compare: timed ' $(HOLD_COMPARE_DIR)/hold_compare.log || \
 	    { tail -n 10 $(HOLD_COMPARE_DIR)/hold_compare.log; echo "hold-compare: FAIL, the session ended early"; exit 1; }
 	@python3 flow/hold_compare.py compare $(HOLD_COMPARE_DIR)/joined.tsv | \
 	    tee $(HOLD_COMPARE_DIR)/hold_compare.txt; exit $${PIPESTATUS[0]}
+
+# Corner parasitics of a finished layout with the kit's rules and sign-off's
+# cut resistances, as the 125 MHz stages write them
+HOLD_EXTRACT_DIR = $(HOLD_COMPARE_DIR)/extract
+hold-extract:
+	@mkdir -p $(HOLD_EXTRACT_DIR)
+	@echo "hold-extract: extracting $(HOLD_COMPARE_FLOW)/final.odb, log in $(HOLD_EXTRACT_DIR)/extract.log"
+	@HOLD_EXTRACT_LAYOUT=$(HOLD_COMPARE_FLOW) HOLD_EXTRACT_OUT=$(HOLD_EXTRACT_DIR) HOLD_EXTRACT_RULES=$(GRADE_RULES) \
+	    $(PNR) flow/hold_extract.tcl > $(HOLD_EXTRACT_DIR)/extract.log 2>&1 || \
+	    { tail -n 10 $(HOLD_EXTRACT_DIR)/extract.log; echo "hold-extract: FAIL, the session stopped"; exit 1; }
+	@grep '^hold-extract: wrote ' $(HOLD_EXTRACT_DIR)/extract.log || \
+	    { tail -n 10 $(HOLD_EXTRACT_DIR)/extract.log; echo "hold-extract: FAIL, the session ended early"; exit 1; }
+
+# Release 1.0 and revision 1.1 at the drawn width, against their sign-off
+release-hold-compare:
+	@$(MAKE) --no-print-directory hold-extract hold-compare HOLD_COMPARE_FLOW=$(FLOW_BUILD) \
+	    HOLD_COMPARE_SIGNOFF=build/signoff/wmsp/timing \
+	    HOLD_COMPARE_SPEF=$(FLOW_BUILD)/hold_compare/extract/final_fast.spef
+eco-hold-compare:
+	@$(MAKE) --no-print-directory hold-extract hold-compare HOLD_COMPARE_FLOW=$(ECO_FLOW) \
+	    HOLD_COMPARE_SIGNOFF=build/signoff/wmsp_rev11/timing \
+	    HOLD_COMPARE_SPEF=$(ECO_FLOW)/hold_compare/extract/final_fast.spef
 
 # See the comparison fail on a table with one endpoint below zero
 HOLD_COMPARE_CASE = tests/cases/checks/hold_compare
