@@ -84,8 +84,9 @@ both.
 Every endpoint
 --------------
 
-``make spares-hold-compare``, ``make grade-hold-compare`` and
-``make rev12-hold-compare`` (``flow/hold_compare.tcl``, ``flow/hold_compare.py``) take every hold,
+``make spares-hold-compare``, ``make grade-hold-compare``,
+``make rev12-hold-compare``, ``make release-hold-compare`` and
+``make eco-hold-compare`` (``flow/hold_compare.tcl``, ``flow/hold_compare.py``) take every hold,
 removal and output hold endpoint that sign-off timed at the fast corner in
 each of the four modes, time each in one fast-corner session with the
 flow's parasitics and the same mode constraints, and fail where an endpoint
@@ -103,6 +104,10 @@ grade             104,170   +0.0346 ns     +0.0376 ns     -0.128 to +0.039 ns   
                                                                                 at +0.086 ns in the flow
 revision 1.2      104,170   +0.0473 ns     +0.0583 ns     -0.103 to +0.052 ns   3,248 endpoints, the lowest
                                                                                 at +0.069 ns in the flow
+release 1.0       104,124   +0.0631 ns     +0.0424 ns     -0.423 to +0.010 ns   33,081 endpoints, the lowest
+                                                                                at +0.042 ns in the flow
+revision 1.1      104,124   +0.0631 ns     +0.0424 ns     -0.423 to +0.010 ns   33,085 endpoints, the lowest
+                                                                                at +0.042 ns in the flow
 ================= ========= ============== ============== ===================== ============================
 
 All three passed. The spare base's and the grade's rows were made on the
@@ -118,6 +123,30 @@ the stage comparison's 0.05 ns bound: ``u_feat1`` ``A_DIN[52]`` (+0.052 ns,
 sign-off +0.086 ns), which is not among sign-off's ten worst, and the output
 ``tx_drive`` (-0.051 ns, with 2.6 ns of slack).
 
+Release 1.0 and revision 1.1 keep the platform's extraction in their stages,
+so that they rebuild with their signed-off checksums, and write no corner
+parasitics. ``release-hold-compare`` and ``eco-hold-compare`` first extract
+the final database in a session of its own (``flow/hold_extract.tcl``: the
+kit's rules, sign-off's cut resistances and corner scales, as the 125 MHz
+stages extract) into the comparison's folder, writing no database, and then
+compare. Both rows were made on the development build whose final DEFs have
+release run R8's checksums (release 1.0 ``511b2b7b``, revision 1.1
+``acb312cf``), against that build's sign-off timing tables, at commit
+439570f. Both passed, and the two layouts read alike, since revision 1.1
+changed no clock net.
+
+The 118 MHz layouts lean the other way from the 125 MHz ones: at the drawn
+width the flow reads at least 0.02 ns less hold slack than sign-off on
+33,081 endpoints, about a third, and on all 134 endpoints that sign-off reads below 0.1 ns it
+reads 0.0003 to 0.021 ns less. The worst endpoint is the same in both,
+``u_free`` ``A_ADDR[6]`` (sign-off +0.0631 ns, flow +0.0424 ns), so
+release 1.0's hold margin at the drawn width is 0.021 ns smaller than
+sign-off shows, and still positive everywhere. The largest differences
+(-0.42 ns on ``u_spi_regs.core_soft_req`` in shift mode, -0.13 ns on ADC
+FIFO scan enables) lie on endpoints with 1.1 to 4.9 ns of slack.
+``make hold-extract HOLD_COMPARE_FLOW=/tmp/nolayout`` stops with
+"hold-extract: FAIL, missing input /tmp/nolayout/final.odb".
+
 What stands and what is open
 ----------------------------
 
@@ -128,9 +157,9 @@ What stands and what is open
   the spare base reads a worst setup slack of +0.201 ns over every mode,
   sign-off +0.199 ns, and the ten worst setup endpoints agree within
   0.013 ns (``make spares-stage-paths``).
-* Release 1.0 and revision 1.1 extract with the platform's rules in their
-  stages and write no corner parasitics, so ``make hold-compare`` stops there
-  with a missing input. They were not compared.
+* Release 1.0 and revision 1.1 were compared after extracting their final
+  databases apart (above); on them sign-off's worst hold is 0.021 ns more
+  optimistic than the drawn width, which still holds +0.042 ns.
 * Revision 1.2 differs from the spare base in 33 nets, none of them a clock
   trunk net. Its worst slacks differ from the spare base's by 0.0001 ns. Its
   lowest flow slack among the endpoints that sign-off reads 0.02 ns or more

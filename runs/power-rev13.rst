@@ -200,36 +200,83 @@ Equivalence runs on revision 1.3's RTL
 ``make rev13-mutant-proofs`` runs the project's mutant proofs (the method of
 ``runs/mutants.rst``) on revision 1.3's copy, with the list
 ``tests/equiv/rev13/proofs.txt``. Its views are those of the earlier runs
-with the gates' test pins tied low, as in functional operation, and the
-RTL's clock gate wrapper in the sources; the proof checker reads the kit
+with the gates' test pins tied low, as in functional operation, except
+where a run names the test pin (below), and the RTL's clock gate wrapper is
+in the sources; the proof checker reads the kit
 cell of each gate from its Liberty. Each view has a control, a mutant that
-really changes the unit, which must come out different. The runs were taken
-after release run R8, on the copy of commit 8a3d498 (the patches are
-unchanged since Q3):
+really changes the unit, which must come out different. The first six runs
+were first taken after release run R8, on the copy of commit 8a3d498 (the
+patches are unchanged since Q3). Commit 71ce072 added the other six, and
+the table gives the results and times of the whole list, run at that commit
+on the same copy (11 passed, m19r13 failed as a miss):
 
-======== ============ ================== ========= ================== ======
-Run      View         Patch              Expected  Result             Time
-======== ============ ================== ========= ================== ======
-m9r13    free_view    m9_read_q_reset    equal     equal              1 s
-c_rq_r13 free_view    c_read_q_on_write  different different          0 s
-m94r13   calib_view   m94_ref_ack_reset  equal     equal              8 s
-c4r13    calib_view   c4_s3_tag          different different          1 s
-m19r13   labeler_view m19_opcount_push   equal     undecided (miss)   627 s
-c105r13  labeler_view c105_read_word     different different          451 s
-======== ============ ================== ========= ================== ======
+========= ================= ====================== ========= ================== ======
+Run       View              Patch                  Expected  Result             Time
+========= ================= ====================== ========= ================== ======
+m9r13     free_view         m9_read_q_reset        equal     equal              1 s
+c_rq_r13  free_view         c_read_q_on_write      different different          0 s
+m94r13    calib_view        m94_ref_ack_reset      equal     equal              4 s
+c4r13     calib_view        c4_s3_tag              different different          1 s
+m19r13    labeler_view      m19_opcount_push       equal     undecided (miss)   556 s
+c105r13   labeler_view      c105_read_word         different different          447 s
+m10r13    labeler_test_view m10_word_gate_test_pin equal     equal              0 s
+c10r13    labeler_test_view m10_word_gate_test_pin different different          2 s
+m10tr13   test_pin_view     m10_test_pins_low      equal     equal              0 s
+c10tr13   test_pin_view     m10_test_pins_low      different different          1 s
+m19or13   labeler_opcount   m19_opcount_push       equal     equal              3 s
+c19or13   labeler_opcount   c19_push_cycles_less   different different          0 s
+========= ================= ====================== ========= ================== ======
 
 Survivor 9 and control survivor 94 are equal on revision 1.3's RTL given the
-reset protocol, as on release 1.0's. Survivor 19 writes the next push's
-cycle count into the first empty slot of the labeler's operation counter in
-every cycle, where the RTL writes it only on a push; the argument that a
-push always writes the slot again before it is read was not proved. The
-checker found the counter's ``remaining`` registers different (the empty
-slots) and no output difference in its runs, and ended undecided after
-627 s of a 1,500 s budget (a first run with 600 s ended the same way after
-552 s). The run stays in the list as a miss. Survivors 2, 5 and 20 were not
-given equivalence runs and are counted as gaps of the bench, and survivor 10
-is the test-pin case above. None of these runs changes sign-off's count,
-which replaces a survivor only on its own proof.
+reset protocol, as on release 1.0's.
+
+Survivor 10 holds the test pin of one label map word gate low. Two runs
+show it equal wherever ``test_mode`` is held low, as ``[[inserted]]`` holds
+it in every functional run:
+
+* m10tr13 compares ``clock_reset`` with its four staged scan enables
+  (``scan_en_g``, which drive every bank gate's test pin) replaced by zeros,
+  with ``test_mode`` held at 0 and ``scan_en`` free: equal, because
+  ``scan_en_g`` is the staging flops ANDed with ``test_mode``. The control
+  c10tr13 is the same pair with ``test_mode`` free, and comes out
+  different.
+* m10r13 applies survivor 10 to the labeler with its test pin an input held
+  at 0: equal. The control c10r13 leaves the pin free: different.
+
+Survivor 19 writes the next push's cycle count into the first empty slot of
+the labeler's operation counter in every counted cycle, where the RTL writes
+it only on a push. The run on the whole labeler (m19r13) found the
+counter's ``remaining`` registers different (the empty slots) and no output
+difference, and ended undecided after 556 s of its 600 s budget in the
+list run (earlier runs: 552 s with 600 s, and 627 s with a 1,500 s budget);
+it stays in the list as a miss, so ``make rev13-mutant-proofs`` ends with
+one failed run. Run m19or13 takes the counter unit alone with every input
+free (its gate's test pin held at 0) and finds survivor 19 equal in 3 s: the unit's one output,
+``full``, is the same for any input sequence, so the mutant changes nothing
+wherever the unit is used. Its control c19or13 (one cycle less on each push)
+comes out different.
+
+Survivors 2, 5 and 20 were not given equivalence runs and are counted as
+gaps of the bench. Survivor 20 lets the output FIFO's port B read flag
+follow every BIST read, so its capture register also loads during the BIST
+reads of the other macros; by reading (not proved), that changes the
+register's content between BIST and the first functional read of port B,
+which no run checks.
+
+None of these runs changes sign-off's count, which replaces a survivor only
+on its own proof. Sign-off's logs of the mutation check (a run of that
+check alone, ``--only mutants``, on the development build at commit
+71ce072 with the pending row of this record: 412 s, the same 24 of 30 and
+the same survivors) show where its analysis stopped on the six survivors: the proofs of survivors 2, 5, 9, 19 and 20
+ended at their limit of eight time frames without a difference, and the
+analysis that sets aside a mutant showing only when a gate's test pin rises
+stopped on survivor 10 at its CPU limit of 22 s, unfinished; a run of the
+mutation check alone with ``patience`` raised from 4 to 16 (an uncommitted
+copy of the configuration) gave the same limits and the same six survivors.
+So three of the six survivors (9, 10 and 19) are equal by the project's
+runs but undecided by sign-off, and three (2, 5 and 20) are gaps that
+revision 1.3's bench, fixed as revision 1.2's with only ``REVISION``
+changed, does not answer.
 
 The flow's routed stage agreed with Q3 within 0.011 ns on its ten worst
 setup and ten worst hold endpoints (``make rev13-stage-paths``). None of
@@ -401,11 +448,14 @@ Open items
 ----------
 
 - The mutation bar (26 of 30) is missed at 24, as above (Q3, Q4 and the
-  release run R8), and stays pending until the bench may answer the
-  survivors; release 1.4 is not signed off while it stands.
-- The equivalence run of survivor 19 on revision 1.3's RTL is undecided and
+  release run R8), and stays pending as a 'tool:' row: survivors 9, 10 and
+  19 are equal by the project's runs but undecided by sign-off, and
+  survivors 2, 5 and 20 wait for the bench to be allowed to answer them.
+  Release 1.4 is not signed off while it stands.
+- The equivalence run of survivor 19 on the whole labeler is undecided and
   stays in ``tests/equiv/rev13/proofs.txt`` as a miss, so
-  ``make rev13-mutant-proofs`` ends with one failed run.
+  ``make rev13-mutant-proofs`` ends with one failed run; the run on its own
+  unit (m19or13) is equal.
 - Placed utilization is 52.53%, 0.03 points above the check's floor of
   52.5%: the gates removed cells from a netlist whose outline is release
   1.0's.

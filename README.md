@@ -134,17 +134,20 @@ Open:
 - Release 1.4: its release run R8 (commit 8a3d498) signed off five of the
   six layouts and failed revision 1.3 on its mutation bar alone, so
   release 1.4 is not signed off.
-- Revision 1.3's mutation check catches 24 of 30, where 26 are asked. Its
-  bench is revision 1.2's with only `REVISION` changed, so that the workload
-  and activity compare like for like, and no test answers the six
-  survivors of the new draw. It stands in `signoff/pending`, so revision
-  1.3 cannot pass at the release bars until the bench may answer them
-  ([runs/power-rev13.rst](runs/power-rev13.rst)). The bench already has
-  the twelve runs that sign-off allows, so the answers would be checks
-  added inside existing runs, outside the workload's run. The project's equivalence
-  runs on revision 1.3's RTL (`make rev13-mutant-proofs`) show survivor 9
-  and control survivor 94 equal given the reset protocol; survivor 19's run
-  ended undecided and stays in the list as a miss.
+- Revision 1.3's mutation check catches 24 of 30, where 26 are asked, and
+  stands in `signoff/pending` as a 'tool:' row, so revision 1.3 cannot pass
+  at the release bars ([runs/power-rev13.rst](runs/power-rev13.rst)). Three
+  survivors are equal by the project's equivalence runs on revision 1.3's
+  RTL (`make rev13-mutant-proofs`) but undecided by sign-off, whose proofs
+  stop at eight time frames and whose analysis of a gate's test pin stops at
+  a 22 s CPU limit: survivor 9 given the reset protocol, survivor 10 (a
+  gate's test pin stuck low) wherever `test_mode` is held low, and survivor
+  19 on its own unit for any inputs. The other three (2, 5 and 20) are gaps
+  of the bench, which is revision 1.2's with only `REVISION` changed so that
+  the workload and activity compare like for like; it already has the
+  twelve runs that sign-off allows, so their answers would be checks added
+  inside existing runs. The run of survivor 19 on the whole labeler ended
+  undecided and stays in the list as a miss.
 - Revision 1.3's placed utilization is 52.53%, 0.03 points above the
   check's floor, because its gates removed cells from a netlist that keeps
   release 1.0's outline.
@@ -172,8 +175,12 @@ Open:
   sign-off check fails on it; `make spares-hold-compare`,
   `make grade-hold-compare` and `make rev12-hold-compare` time all 104,170
   hold endpoints at the drawn width and passed (worst +0.058, +0.038 and
-  +0.058 ns, on run R7's layouts). Release 1.0 and revision 1.1 were not
-  compared.
+  +0.058 ns, on run R7's layouts). `make release-hold-compare` and
+  `make eco-hold-compare` extract release 1.0 and revision 1.1 apart and
+  passed on all 104,124 endpoints (worst +0.042 ns at the drawn width
+  against sign-off's +0.063 ns, on layouts with R8's final DEF checksums, at
+  commit 439570f): on the 118 MHz layouts sign-off's worst hold is
+  0.021 ns optimistic.
 - The release layouts keep plain fill; only the spare base and revisions 1.2
   and 1.3 hold decap cells.
 - Two mutation survivors are not answered (the free-label SRAM's read data and
@@ -206,6 +213,8 @@ platform from `$FLOW_HOME` (`/opt/orfs/flow`).
 | `make power-units POWER_RUN=build/signoff/NAME` | sign-off's power of one run by unit and cell group |
 | `make bench`, `make lint`, `make test-mode` | bench checks, lint and the test-mode bench |
 | `make checks`, `make eco-checks`, `make worst-paths` | the project's own checks and the worst paths |
+| `make release-hold-compare`, `make eco-hold-compare`, `make grade-hold-compare` | hold of every endpoint at the drawn width beside sign-off's (also `spares-`, `rev12-`, `rev13-hold-compare`) |
+| `make rev13-mutant-proofs` | equivalence runs for revision 1.3's mutation survivors |
 
 The test command, which `.ci/run` calls, is `make ci`. `build/` can be a link
 to a folder outside the checkout. Every stage is redone when the content of
