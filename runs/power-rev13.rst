@@ -259,18 +259,24 @@ comes out different.
 Survivors 2, 5 and 20 were not given equivalence runs and are counted as
 gaps of the bench. Survivor 20 lets the output FIFO's port B read flag
 follow every BIST read, so its capture register also loads during the BIST
-reads of the other macros; by reading (not proved), that changes the
-register's content between BIST and the first functional read of port B,
-which no run checks.
+reads of the other macros. By reading the RTL (not proved), that register
+feeds only the BIST compare, which takes port B's data only after a port B
+read, and the output unit's prefetch queue, which loads it only two cycles
+after the unit's own read; and the macro holds its port B output between
+reads, so the extra loads take the value already held, except before the
+macro's first port B read after power-up. If that holds, survivor 20 is
+the kind of read capture that sign-off's set-aside rule covers; no run or
+proof shows it.
 
 None of these runs changes sign-off's count, which replaces a survivor only
 on its own proof. Sign-off's logs of the mutation check (a run of that
 check alone, ``--only mutants``, on the development build at commit
-71ce072 with the pending row of this record: 412 s, the same 24 of 30 and
-the same survivors) show where its analysis stopped on the six survivors: the proofs of survivors 2, 5, 9, 19 and 20
+71ce072: 412 s, the same 24 of 30 and the same survivors, reported OPEN
+against the pending row) show where its analysis stopped on the six survivors: the proofs of survivors 2, 5, 9, 19 and 20
 ended at their limit of eight time frames without a difference, and the
-analysis that sets aside a mutant showing only when a gate's test pin rises
-stopped on survivor 10 at its CPU limit of 22 s, unfinished; a run of the
+analysis that sets a survivor aside (a RAM's pins while idle, reads that no
+output uses, a gate's test pin that rises) stopped on each of the six at
+its CPU limit of 22 s, unfinished; a run of the
 mutation check alone with ``patience`` raised from 4 to 16 (an uncommitted
 copy of the configuration) gave the same limits and the same six survivors.
 So three of the six survivors (9, 10 and 19) are equal by the project's

@@ -139,10 +139,10 @@ Open:
   at the release bars ([runs/power-rev13.rst](runs/power-rev13.rst)). Three
   survivors are equal by the project's equivalence runs on revision 1.3's
   RTL (`make rev13-mutant-proofs`) but undecided by sign-off, whose proofs
-  stop at eight time frames and whose analysis of a gate's test pin stops at
-  a 22 s CPU limit: survivor 9 given the reset protocol, survivor 10 (a
-  gate's test pin stuck low) wherever `test_mode` is held low, and survivor
-  19 on its own unit for any inputs. The other three (2, 5 and 20) are gaps
+  stop at eight time frames and whose set-aside analysis stops at a 22 s
+  CPU limit on all six survivors: survivor 9 given the reset protocol,
+  survivor 10 (a gate's test pin stuck low) wherever `test_mode` is held
+  low, and survivor 19 on its own unit for any inputs. The other three (2, 5 and 20) are gaps
   of the bench, which is revision 1.2's with only `REVISION` changed so that
   the workload and activity compare like for like; it already has the
   twelve runs that sign-off allows, so their answers would be checks added
