@@ -257,7 +257,24 @@ wherever the unit is used. Its control c19or13 (one cycle less on each push)
 comes out different.
 
 Survivors 2, 5 and 20 were not given equivalence runs and are counted as
-gaps of the bench. Survivor 20 lets the output FIFO's port B read flag
+gaps of the bench. By reading the RTL, which bits they are and what a run
+would need to show them:
+
+* Survivor 2 holds bit 5 of ``xmax`` low in entry 2 of the features unit's
+  operation queue (``operation_t`` packs ``xmax`` in bits 6 to 11). The
+  bench compares a record's ``xmax`` field by field in its joined-bubble
+  and three-root scenes; answering the survivor needs a checked record
+  whose final ``xmax`` of 32 or more comes from an operation that passes
+  through entry 2.
+* Survivor 5 holds the row-short flag of entry 5 of the calibration unit's
+  output queue high. Yosys reads the 8-entry queue at LANES 1 as one
+  216-bit word with entry 0 at the top, so bit 64 is entry 5's
+  ``row_short``. The labeler reads that flag only with a row end, so no run
+  passed a checked row end through entry 5; answering it needs rows whose
+  lengths bring a normal row end to that entry, in a frame whose flags are
+  checked.
+
+Survivor 20 lets the output FIFO's port B read flag
 follow every BIST read, so its capture register also loads during the BIST
 reads of the other macros. By reading the RTL (not proved), that register
 feeds only the BIST compare, which takes port B's data only after a port B
@@ -368,7 +385,8 @@ Release 1.4 is therefore not signed off: revision 1.3 passes every bar but
 the mutation bar, which its bench, fixed by this revision's terms as
 revision 1.2's with only ``REVISION`` changed, cannot answer. The bench
 already has the twelve runs that sign-off allows, so answering the
-survivors means adding checks inside existing runs.
+survivors means adding stimulus and checks inside existing runs (see
+below for what survivors 2 and 5 need).
 
 Revision 1.2 against revision 1.3
 ---------------------------------

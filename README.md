@@ -145,8 +145,10 @@ Open:
   low, and survivor 19 on its own unit for any inputs. The other three (2, 5 and 20) are gaps
   of the bench, which is revision 1.2's with only `REVISION` changed so that
   the workload and activity compare like for like; it already has the
-  twelve runs that sign-off allows, so their answers would be checks added
-  inside existing runs. The run of survivor 19 on the whole labeler ended
+  twelve runs that sign-off allows, so their answers would be new stimulus
+  and checks inside existing runs other than the workload's (by reading,
+  survivors 2 and 5 need operations and row ends that reach particular queue
+  entries, which no run now sends). The run of survivor 19 on the whole labeler ended
   undecided and stays in the list as a miss.
 - Revision 1.3's placed utilization is 52.53%, 0.03 points above the
   check's floor, because its gates removed cells from a netlist that keeps
