@@ -6,28 +6,33 @@ Revision 1.1 adds the read-only ``REVISION`` register (SPI address 0x0F,
 and bench of release 1.0 stay frozen. This folder holds the change as
 patches, which make applies to a copy of the RTL and bench.
 
-=========================  =====================================================
-File                       Content
-=========================  =====================================================
-``rev11_rtl.patch``        the register in the read mux of ``rtl/spi_regs.sv``
-``rev11_bench.patch``      the bench's register map run expects the revision,
-                           writes it and reads it and ``ID`` back
-``design_copy.py``         writes the copy's design description
-``eco.mk``                 the copy, the ECO layout and its checks
-``rev12_rtl.patch``        revision 1.2: the output stall flag ``ERRORS[4]``
-                           and ``REVISION`` 0x0102
-``rev12_bench.patch``      revision 1.2: the bench's checks of the flag and the
-                           revision
-``rev12.mk``               revision 1.2's copy, synthesis and bench
-``rev12_selftest.mk``      the selftest of revision 1.2's bench
-``rev13_rtl.patch``        revision 1.3: clock gates on the register banks,
-                           reference memory read enables and ``REVISION``
-                           0x0103
-``rev13_bench.patch``      revision 1.3: the bench expects ``REVISION``
-                           0x0103 and changes nothing else
-``rev13.mk``               revision 1.3's copy, gate plan, layout, sign-off
-                           and checks
-=========================  =====================================================
+================================  =====================================================
+File                              Content
+================================  =====================================================
+``rev11_rtl.patch``               the register in the read mux of ``rtl/spi_regs.sv``
+``rev11_bench.patch``             the bench's register map run expects the revision,
+                                  writes it and reads it and ``ID`` back
+``design_copy.py``                writes the copy's design description
+``eco.mk``                        the copy, the ECO layout and its checks
+``rev12_rtl.patch``               revision 1.2: the output stall flag ``ERRORS[4]``
+                                  and ``REVISION`` 0x0102
+``rev12_bench.patch``             revision 1.2: the bench's checks of the flag and the
+                                  revision
+``rev12.mk``                      revision 1.2's copy, synthesis and bench
+``rev12_selftest.mk``             the selftest of revision 1.2's bench
+``rev13_rtl.patch``               revision 1.3: clock gates on the register banks,
+                                  reference memory read enables and ``REVISION``
+                                  0x0103
+``rev13_bench.patch``             revision 1.3: the bench expects ``REVISION``
+                                  0x0103, and its ``worst_row`` run also plays the
+                                  ``row_pairs`` scene; the workload run is
+                                  unchanged
+``rev13_reset_term_study.patch``  revision 1.3 without the reset term of its gate
+                                  enables, synthesized only to measure that term's
+                                  cost
+``rev13.mk``                      revision 1.3's copy, gate plan, layout, sign-off
+                                  and checks
+================================  =====================================================
 
 The layout scripts of the ECO are ``flow/eco.tcl`` (query, gates, placement,
 incremental routing), ``flow/eco_timing.tcl`` (timing round with sign-off's
@@ -94,12 +99,16 @@ configuration is ``signoff/wmsp_125_rev13.toml``, the plan is in the design
 plan, section *Revision 1.3 clock gating*, and the runs are in
 ``runs/power-rev13.rst``.
 
-=========================  ================================================================
-Target                     What it does
-=========================  ================================================================
-``make rev13-bench``       the lock, design and bench checks of the copy
-``make rev13-gate-plan``   each gate's loads on the workload, its bank and the saving
-``make rev13``             the layout in ``build/r13/flow``
-``make rev13-signoff``     views, sign-off, checks, IR maps, stage and hold comparisons and
-                           power by unit
-=========================  ================================================================
+==============================  ================================================================
+Target                          What it does
+==============================  ================================================================
+``make rev13-bench``            the lock, design and bench checks of the copy
+``make rev13-gate-plan``        each gate's loads on the workload, its bank and the saving
+``make rev13``                  the layout in ``build/r13/flow``
+``make rev13-signoff``          views, sign-off, checks, IR maps, stage and hold comparisons,
+                                power by unit and the survivor runs below
+``make rev13-bench-survivors``  the bench on copies with a mutation survivor applied
+                                (``tests/mutants/rev13``), each of which must fail its run
+``make rev13-reset-term-cost``  synthesis of the copy without the reset term of its gate
+                                enables, beside the copy's own
+==============================  ================================================================

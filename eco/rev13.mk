@@ -109,7 +109,7 @@ rev13-power-units:
 # Revision 1.3 from synthesis to its sign-off, checks and maps
 rev13-signoff: rev13-views
 	@status=0; $(MAKE) -k rev13-signoff-run || status=1; \
-	    $(MAKE) -k rev13-spare-report rev13-checks rev13-checks-selftest rev13-ir-maps rev13-stage-paths \
+	    $(MAKE) -k rev13-bench-survivors rev13-spare-report rev13-checks rev13-checks-selftest rev13-ir-maps rev13-stage-paths \
 	        rev13-hold-compare rev13-power-units || status=1; \
 	    exit $$status
 
@@ -133,3 +133,69 @@ rev13-gate-plan: rev13-gate-duty $(REV13_SYNTH_DIR)/wmsp_chip.v
 .PHONY: rev13-test-mode
 rev13-test-mode: $(REV13_SRC)/design.json
 	@TB_BUILD=$(REV13_BUILD)/tbt TEST_MODE_REPLACE="$$(ls $(REV13_SRC)/rtl/*.sv)" tb/test_mode.sh
+
+# Revision 1.3's bench on copies with a mutation survivor applied. Each
+# patch under tests/mutants/rev13 goes on top of the copy's patches, in a
+# folder of its own, and the bench must fail there, in the run and at the
+# check named for the patch, and in no other run.
+REV13_SURVIVORS ?= s2_queue_xmax
+REV13_SURVIVOR_BUILD = build/r13-mut
+REV13_SURVIVOR_RUN_s2_queue_xmax = test=worst_row
+REV13_SURVIVOR_ERROR_s2_queue_xmax = BENCH ERROR checker: record word [0-9]* (packet type 2 word 13)
+REV13_SURVIVOR_RUN_s5_row_short = test=row_errors
+REV13_SURVIVOR_ERROR_s5_row_short = BENCH ERROR
+.PHONY: rev13-bench-survivors
+rev13-bench-survivors:
+	@status=0; for name in $(REV13_SURVIVORS); do \
+	    $(MAKE) --no-print-directory rev13-bench-survivor SURVIVOR=$$name || status=1; \
+	done; exit $$status
+
+.PHONY: rev13-bench-survivor
+rev13-bench-survivor:
+	@test -n "$(SURVIVOR)" -a -f tests/mutants/rev13/$(SURVIVOR).patch || \
+	    { echo "rev13-bench-survivor: FAIL, no patch tests/mutants/rev13/$(SURVIVOR).patch"; exit 1; }
+	@test -n "$(REV13_SURVIVOR_RUN_$(SURVIVOR))" || \
+	    { echo "rev13-bench-survivor: FAIL, no run named for $(SURVIVOR)"; exit 1; }
+	@$(MAKE) --no-print-directory rev13-src REV13_BUILD=$(REV13_SURVIVOR_BUILD)/$(SURVIVOR) \
+	    REV13_PATCHES="$(REV13_PATCHES) tests/mutants/rev13/$(SURVIVOR).patch" > /dev/null
+	@out=build/signoff/r13-mut-$(SURVIVOR); log=$(REV13_SURVIVOR_BUILD)/$(SURVIVOR)/bench.log; \
+	echo "rev13-bench-survivor: $(SURVIVOR), log in $$log"; \
+	if signoff run signoff/wmsp_125_rev13.toml -D rev13=$(REV13_SURVIVOR_BUILD)/$(SURVIVOR) --only design,bench -j 4 \
+	    --out $$out > $$log 2>&1; then \
+	    tail -n 5 $$log; echo "rev13-bench-survivor: FAIL, the bench passed $(SURVIVOR)"; exit 1; \
+	fi; \
+	grep -q '^PASS  *design' $$log || \
+	    { tail -n 20 $$log; echo "rev13-bench-survivor: FAIL, the design check did not pass"; exit 1; }; \
+	ls $$out/bench/run.*.log > /dev/null || { echo "rev13-bench-survivor: FAIL, no run logs in $$out/bench"; exit 1; }; \
+	expected=$$(ls $$out/bench/run.$(REV13_SURVIVOR_RUN_$(SURVIVOR)),*.log 2>/dev/null); \
+	test -n "$$expected" -a -f "$$expected" || \
+	    { echo "rev13-bench-survivor: FAIL, no log of run $(REV13_SURVIVOR_RUN_$(SURVIVOR)) in $$out/bench"; exit 1; }; \
+	status=0; \
+	for run in $$(grep -L '^BENCH FAIL' $$out/bench/run.*.log); do \
+	    grep -q '^BENCH PASS' $$run || \
+	        { echo "rev13-bench-survivor: $$run neither passed nor failed"; status=1; }; \
+	done; \
+	for run in $$(grep -l '^BENCH FAIL' $$out/bench/run.*.log); do \
+	    if [ "$$run" != "$$expected" ]; then \
+	        grep -m 3 'BENCH ERROR' $$run; echo "rev13-bench-survivor: $$run failed too"; status=1; \
+	    fi; \
+	done; \
+	grep -q '^BENCH FAIL' $$expected || { echo "rev13-bench-survivor: $$expected did not fail"; status=1; }; \
+	grep -m 1 'BENCH ERROR' $$expected | grep -q '$(REV13_SURVIVOR_ERROR_$(SURVIVOR))' || \
+	    { grep -m 3 'BENCH ERROR' $$expected; echo "rev13-bench-survivor: the first error is not the expected check"; status=1; }; \
+	grep -m 3 'BENCH ERROR' $$expected; \
+	if [ $$status -eq 0 ]; then \
+	    echo "rev13-bench-survivor: PASS, $(SURVIVOR) failed $(REV13_SURVIVOR_RUN_$(SURVIVOR)) at its check and no other run"; \
+	else \
+	    echo "rev13-bench-survivor: FAIL, $(SURVIVOR)"; exit 1; \
+	fi
+
+# Cost of the reset term in the gate enables: the copy synthesized again
+# without it, beside the copy's own synthesis
+REV13_TERM_BUILD = build/r13-term
+.PHONY: rev13-reset-term-cost
+rev13-reset-term-cost: $(REV13_SYNTH_DIR)/wmsp_chip.v
+	@$(MAKE) --no-print-directory rev13-synth REV13_BUILD=$(REV13_TERM_BUILD) \
+	    REV13_PATCHES="$(REV13_PATCHES) eco/rev13_reset_term_study.patch"
+	@echo "rev13-reset-term-cost: with the term ($(REV13_SYNTH_DIR)/cells.txt)"; cat $(REV13_SYNTH_DIR)/cells.txt
+	@echo "rev13-reset-term-cost: without it ($(REV13_TERM_BUILD)/synth/cells.txt)"; cat $(REV13_TERM_BUILD)/synth/cells.txt

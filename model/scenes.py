@@ -205,4 +205,20 @@ def row_short():
                  masks, sparse, dropped_rows=[20, 63])
 
 
-SCENES = [empty, merge_free, thin, dense, slug, worst_row, exhaustion, row_short]
+# Two-row bubbles whose last column (32 or more) comes from one row: the
+# lower row in bubbles 0 to 3, the upper row in 4 to 7, and so on. Each
+# bubble queues three feature operations (a new label and the two rows'
+# runs), so over every four bubbles each queue entry of the features unit
+# takes a widest run of each kind, whatever entry the scene starts on.
+def row_pairs():
+    shape = blank()
+    for bubble in range(21):
+        wide_lower = (bubble // 4) % 2 == 0
+        fill(shape, [3 * bubble], range(20, 41 if wide_lower else 46))
+        fill(shape, [3 * bubble + 1], range(20, 46 if wide_lower else 41))
+    masks = [shape, blank()]
+    return Scene("row_pairs", "21 two-row bubbles, the last column from the upper or the lower row", 19,
+                 masks, SPARE_WORD)
+
+
+SCENES = [empty, merge_free, thin, dense, slug, worst_row, exhaustion, row_short, row_pairs]
