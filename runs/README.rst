@@ -46,6 +46,8 @@ Q2   c510216  1     sign-off  --       --       --       --       0     0.809 mm
 Q3   cecf3e0  1     sign-off  +0.449   0.000    +0.049   --       0     0.809 mm2, 52.5%       power-rev13.rst, SIGNOFF OPEN (mutants pending), 20.80 mW
 Q4   5b3b8a3  1     sign-off  +0.449   0.000    +0.049   --       0     0.809 mm2, 52.5%       power-rev13.rst, Q3's layout at the release bars, only mutants failed
 R8   8a3d498  1     release   +0.449   0.000    +0.049   --       0     0.809 mm2, 52.5%       power-rev13.rst, five SIGNOFF PASS, revision 1.3 failed mutants
+Q5   6d28c6b  1     sign-off  --       --       --       --       --    --                    mutants-rev13.rst, mutants alone, 25 of 30 with row_pairs
+Q6   6d28c6b  1     sign-off  --       --       --       --       --    --                    mutants-rev13.rst, gatesim alone on Q3's netlists, 24 of 24
 ==== ======== ===== ========= ======== ======== ======== ======== ===== ===================== ==============================
 
 Commands of a placement run, from the project's root (build/ is a link to a

@@ -374,3 +374,16 @@ mutation check, wall clock                  301 s           406 s
 
 The mutation check of ``build/mut7/m1`` ran beside an equivalence run,
 which slowed it.
+
+Weakness of the locked bench
+----------------------------
+
+Revision 1.3's mutation draw picked a bit that release 1.0's RTL has too:
+bit 5 of ``xmax`` in entry 2 of the features unit's operation queue. The
+locked bench does not reach it on release 1.0's RTL either: the same change
+at the queue's read (``tests/mutants/r10_s2_queue_xmax.patch``) passed all
+twelve locked runs at commit 6d28c6b, because no record of the locked
+scenes takes its last column from a single run whose operation passes
+through that entry. The locked bench is not changed. Revision 1.3's bench
+answers it with the ``row_pairs`` scene, and the runs are in
+``runs/mutants-rev13.rst``.

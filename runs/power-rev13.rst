@@ -256,8 +256,10 @@ free (its gate's test pin held at 0) and finds survivor 19 equal in 3 s: the uni
 wherever the unit is used. Its control c19or13 (one cycle less on each push)
 comes out different.
 
-Survivors 2, 5 and 20 were not given equivalence runs and are counted as
-gaps of the bench. By reading the RTL, which bits they are and what a run
+Survivors 2, 5 and 20 were not given equivalence runs at that point and
+were counted as gaps of the bench; ``runs/mutants-rev13.rst`` has their
+answers since (a test for 2, an equivalence run for 20, and for 5 a reading
+of the RTL and an undecided run). By reading the RTL, which bits they are and what a run
 would need to show them:
 
 * Survivor 2 holds bit 5 of ``xmax`` low in entry 2 of the features unit's
@@ -471,15 +473,19 @@ VDD and 1.32 mV on VSS; the voltage maps are ``runs/ir_rev13_*.png``
 Open items
 ----------
 
-- The mutation bar (26 of 30) is missed at 24, as above (Q3, Q4 and the
-  release run R8), and stays pending as a 'tool:' row: survivors 9, 10 and
-  19 are equal by the project's runs but undecided by sign-off, and
-  survivors 2, 5 and 20 wait for the bench to be allowed to answer them.
-  Release 1.4 is not signed off while it stands.
-- The equivalence run of survivor 19 on the whole labeler is undecided and
-  stays in ``tests/equiv/rev13/proofs.txt`` as a miss, so
-  ``make rev13-mutant-proofs`` ends with one failed run; the run on its own
-  unit (m19or13) is equal.
+- The mutation bar (26 of 30) was missed at 24 in Q3, Q4 and the release
+  run R8. With the ``row_pairs`` scene in revision 1.3's bench (commit
+  6d28c6b) survivor 2 is caught and the check gives 25 of 30 (run Q5,
+  ``runs/mutants-rev13.rst``). The bar is still missed by one, and the row
+  stays pending as a 'tool:' row: survivors 9, 10, 19 and 20 are equal by
+  the project's runs but undecided by sign-off, and survivor 5 changes a
+  flag that no input brings to a row end. Revision 1.3 is not signed off
+  while it stands.
+- The equivalence runs of survivor 19 on the whole labeler (m19r13) and of
+  survivor 5 on the receiver and calibration unit (m5r13) are undecided and
+  stay in ``tests/equiv/rev13/proofs.txt`` as misses, so
+  ``make rev13-mutant-proofs`` ends with two failed runs; the run of
+  survivor 19 on its own unit (m19or13) is equal.
 - Placed utilization is 52.53%, 0.03 points above the check's floor of
   52.5%: the gates removed cells from a netlist whose outline is release
   1.0's.
