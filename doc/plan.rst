@@ -1419,6 +1419,24 @@ gives a flop no falling edge in a two-state simulation, so such a flop would
 keep its start value until the gate opened. In the chip the term changes
 nothing, because the flops are held in reset.
 
+The term serves the simulator only: in the chip an asynchronous reset clears
+the flops without a clock. It is on 165 of the 281 gates: all 134 of
+``adc_rx``, the 11 of ``calib``, the 10 of ``out_tx``, the 4 of
+``sequencer``, 4 of the 10 of ``spi_regs`` and 2 of the 4 of
+``labeler_free``. ``make rev13-reset-term-cost`` synthesizes the copy again
+without it (``eco/rev13_reset_term_study.patch``, used by no layout) beside
+the copy's own synthesis. At commit 6d28c6b the term costs 287 cells (212
+logic cells and 75 buffers) and 2,461 um2, 0.40% of the 611,538 um2 of
+standard cells. After the reset it is constant, so on the workload its cells
+switch only with the enables that they pass on; at the average of the
+logic cells in sign-off's instance power of revision 1.3 (0.667 mW over
+19,883 cells, ``make rev13-power-units``) that is about 0.01 mW of the
+20.80 mW, an estimate and not a measurement. While a domain's reset is low
+the gated banks are clocked in every cycle, as ungated flops would be. The
+term is kept for this release, because removing it would change the RTL,
+the mutation draw and the layout; it is a candidate for the next revision of
+the RTL, which would also need a bench start that does not depend on it.
+
 ``make rev13-gate-duty`` counts, for every gate, the cycles of the bench
 workload in which its enable is high (the RTL of the copy, at 8.0 ns), and
 ``make rev13-gate-plan`` joins the counts to each gate's bank in the
@@ -1513,3 +1531,12 @@ built through the gates, each branch behind a gate spanning its own bank.
 The project's clock tree check counts the sinks behind the gates, reports
 the gates' own clock pins apart from the skew, and reports how far the
 farthest sink lies from its gate.
+
+The outline is release 1.0's, kept so that revision 1.3 stays pin for pin
+compatible with the earlier releases (same die, pads and pad order). The
+gates removed about 86,000 um2 of hold multiplexers, so placed utilization
+is 52.53%, 0.03 points above the utilization check's floor of 52.5%
+(53.9% routed). At 53%, with the same placed cell and macro area
+(2,498,400 um2 in the core of 2,180.64 x 2,181.06 um), the core would be
+about 4,714,000 um2, a square of about 2,171 um, some 9.5 um less on each
+side.
