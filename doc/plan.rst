@@ -1430,8 +1430,8 @@ logic cells and 75 buffers) and 2,461 um2, 0.40% of the 611,538 um2 of
 standard cells. After the reset it is constant, so on the workload its cells
 switch only with the enables that they pass on; at the average of the
 logic cells in sign-off's instance power of revision 1.3 (0.667 mW over
-19,883 cells, ``make rev13-power-units``) that is about 0.01 mW of the
-20.80 mW, an estimate and not a measurement. While a domain's reset is low
+19,883 cells, ``make rev13-power-units`` in release run R9) that is about
+0.01 mW of the 20.80 mW, an estimate and not a measurement. While a domain's reset is low
 the gated banks are clocked in every cycle, as ungated flops would be. The
 term is kept for this release, because removing it would change the RTL,
 the mutation draw and the layout; it is a candidate for the next revision of

@@ -166,3 +166,48 @@ Sign-off's netlist simulation with the new bench (``signoff run
 signoff/wmsp_125_rev13.toml --only gatesim``, run Q6, development build at
 6d28c6b, on revision 1.3's synthesized and final netlists of Q3's layout):
 ``PASS  gatesim      24 of 24 items passed, 562 s``.
+
+Release run R9
+--------------
+
+R9 was one ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
+commit 6d28c6b with ``build/`` linked to an empty folder. It took 178
+minutes and ended with make's exit status 2, because revision 1.3's
+sign-off failed its mutation bar (``signoff-R9.txt``, an excerpt of its
+log).
+
+* Release 1.0 (30 checks), revision 1.1, the 125 MHz grade, the spare base
+  and revision 1.2 (31 checks each) ended **SIGNOFF PASS** at the release
+  bars, each record with 17 of 17 figures within its limits.
+* Revision 1.3 ended **SIGNOFF FAIL** with 30 checks passed and only the
+  mutation bar failed:
+
+  .. code-block:: text
+
+     FAIL  mutants      1 of 2 items passed, 913 s
+       fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+     PASS  goals        3 of 3 items passed, 0 s
+     PASS  record       17 of 17 items passed, 0 s
+     SIGNOFF FAIL wmsp_125_rev13 (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+  Its figures are Q3's: ``power_mw`` 20.8 (``make rev13-power-units``:
+  20.800 mW), ``bench_frame_cycles`` 4,473, setup +0.449 ns and hold
+  +0.049 ns. The power check's activity comes from the workload run, whose
+  stimulus, window and checks the bench change left as they were, on the
+  same layout, so the figure is unchanged. The netlist simulation passed
+  24 of 24 with the new scene in the ``worst_row`` run.
+* Every project check passed on all six layouts, as in R8, and
+  ``make rev13-bench-survivors`` passed inside revision 1.3's part. The two
+  FAIL lines among the checks are the selftests' bad inputs, each followed
+  by its selftest's PASS.
+* The final DEFs have the sha256 of R8's: release 1.0 ``511b2b7b``,
+  revision 1.1 ``acb312cf``, the grade ``5ffe3c1d``, the spare base
+  ``abcd47ee``, revision 1.2 ``856f34d7`` and revision 1.3 ``e37d35bc``.
+  The clone's working tree was clean after the run, so the IR maps and
+  pictures that make wrote are byte-identical to the committed ones.
+
+Release 1.4 is therefore still not signed off: revision 1.3 passes every
+bar but the mutation bar, which misses by one, and the five survivors left
+change no output in functional operation (9 given the reset protocol and
+10 with ``test_mode`` held low, by the equivalence runs, and 5 by reading
+the RTL), and sign-off decides none of them.

@@ -383,6 +383,10 @@ because revision 1.3's sign-off failed its mutation bar
   +0.047 ns on the spare base and revision 1.2, +0.230 and +0.035 ns on the
   grade, +0.244 and +0.063 ns on release 1.0 and revision 1.1.
 
+Release run R9 (commit 6d28c6b, after the bench change of
+``runs/mutants-rev13.rst``) repeated R8 with the same final DEFs and
+figures, and revision 1.3's mutation check at 25 of 30.
+
 Release 1.4 is therefore not signed off: revision 1.3 passes every bar but
 the mutation bar, which its bench, fixed by this revision's terms as
 revision 1.2's with only ``REVISION`` changed, cannot answer. The bench

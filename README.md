@@ -13,7 +13,8 @@ base is that grade with a fabric of spare cells and decap cells, and revision
 1.2 is a metal-only change of the spare base ([eco/](eco/README.rst)).
 Revision 1.3 is revision 1.2's function with clock gates on 7,438 of its
 8,146 flops, laid out again like the spare base, and draws a third of
-revision 1.2's power.
+revision 1.2's power. It is the newest revision, and it is not signed off:
+its mutation check misses the bar by one.
 
 ![Routed layout of revision 1.3](runs/routed_rev13.png)
 
@@ -30,21 +31,30 @@ open, on the pending list (see Closed and open). Every project check passed
 on its layout. At the release bars (run Q4, the same layout) every check
 but the mutation bar passed, the record included.
 
-Release 1.4 is not signed off. Its release run R8 (commit 8a3d498,
-[runs/signoff-R8.txt](runs/signoff-R8.txt)) was one `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone with `build/` linked to an empty
-folder, 200 minutes. Release 1.0, revision 1.1, the 125 MHz grade, the
-spare base and revision 1.2 ended **SIGNOFF PASS**; revision 1.3 ended
-**SIGNOFF FAIL** with 30 checks passed, its power goal and its record
-among them, and only the mutation bar failed (24 of 30, the same six
-survivors as Q3). Every project check passed on all six layouts, every
-final DEF has the checksum of its earlier build, and make ended with exit
-status 2 for revision 1.3's sign-off alone. Release 1.3 (below) stays the
-newest signed-off release.
+Revision 1.3's bench (revision 1.2's with `REVISION` 0x0103) now also plays
+a scene of two-row bubbles in its `worst_row` run, which catches mutation
+survivor 2; the workload run is unchanged
+([runs/mutants-rev13.rst](runs/mutants-rev13.rst)). Its mutation check
+rose from 24 to 25 of 30, one short of the 26 asked. The other five
+survivors change no output in functional operation: four are equal by the
+project's equivalence runs (9 given the reset protocol, 10 with `test_mode`
+held low, 19 and 20), and one (5) is a flag that no row end ever reaches,
+by reading the RTL. Sign-off decides none of the five.
 
-| target | specification | revision 1.3 (Q3) | revision 1.2 (R7) |
+Release 1.4 is not signed off. Its latest release run R9 (commit 6d28c6b,
+[runs/signoff-R9.txt](runs/signoff-R9.txt)) was one `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone with `build/` linked to an empty
+folder, 178 minutes. Release 1.0, revision 1.1, the 125 MHz grade, the
+spare base and revision 1.2 ended **SIGNOFF PASS**; revision 1.3 ended
+**SIGNOFF FAIL** with 30 checks passed, its power goal (20.80 mW) and its
+record among them, and only the mutation bar failed (25 of 30). Every
+project check passed on all six layouts, every final DEF has the checksum
+of R8's, and make ended with exit status 2 for revision 1.3's sign-off
+alone. Release 1.3 (below) stays the newest signed-off release.
+
+| target | specification | revision 1.3 (Q3, R9) | revision 1.2 (R7) |
 | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | OPEN: 29 passed, mutants pending; record written. At release (R8): FAIL, 30 passed, mutants failed | SIGNOFF PASS at release (R7, R8) |
+| sign-off | SIGNOFF PASS | OPEN: 29 passed, mutants pending; record written. At release (R9): FAIL, 30 passed, mutants failed | SIGNOFF PASS at release (R7, R8, R9) |
 | functional power, dense workload, 125 MHz | <= 50.0 mW (goal of revision 1.3) | 20.80 mW (about 23.1 mW with the reference memories' reads counted at their access rate) | 62.65 mW |
 | setup, every mode, slow corner, 5% OCV | slack >= 0 at 8.0 ns | +0.449 ns (label map SRAM reads); worst gate enable +1.428 ns | +0.199 ns |
 | hold, every mode, every corner | slack >= 0 | +0.049 ns (fast corner) | +0.047 ns |
@@ -60,12 +70,13 @@ newest signed-off release.
 | shift group balance | no group over 30% | 24.8% to 25.2% | 24.1% to 25.9% |
 | scan, capture, BIST and reset on the final netlist | every chain, one capture per group, BIST and reset pass | chains of 2050/2037/2032/2020; all pass | all pass |
 | spare cells and decap | as the spare base | 59 groups, 1,534 cells; 164,855 decap cells | as the spare base |
-| coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.22% lines, 97.42% branches; 24 of 30 (pending), 17 of 20 | 99.25%, 97.76%; 28 of 30, 14 of 20 |
+| coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.22% lines, 97.42% branches (Q3 and R9); 25 of 30 (R9, missed; pending), 17 of 20 | 99.25%, 97.76%; 28 of 30, 14 of 20 |
 
 Every figure of the revision 1.3 column is run Q3's at commit cecf3e0, or
-the project's checks on the same layout; release run R8 (commit 8a3d498)
-rebuilt that layout with the same final DEF and gave the same figures. The
-revision 1.2 column is run R7's, which R8 repeated.
+the project's checks on the same layout, except the mutants figure, which
+is release run R9's at commit 6d28c6b. R8 (commit 8a3d498) and R9 rebuilt
+that layout with the same final DEF and gave the same figures otherwise.
+The revision 1.2 column is run R7's, which R8 and R9 repeated.
 
 ## Release 1.3
 
@@ -131,28 +142,39 @@ Closed:
 
 Open:
 
-- Release 1.4: its release run R8 (commit 8a3d498) signed off five of the
-  six layouts and failed revision 1.3 on its mutation bar alone, so
-  release 1.4 is not signed off.
-- Revision 1.3's mutation check catches 24 of 30, where 26 are asked, and
+- Release 1.4: its release runs R8 (commit 8a3d498) and R9 (commit
+  6d28c6b) signed off five of the six layouts and failed revision 1.3 on
+  its mutation bar alone, so release 1.4 and revision 1.3 are not signed
+  off.
+- Revision 1.3's mutation check catches 25 of 30, where 26 are asked, and
   stands in `signoff/pending` as a 'tool:' row, so revision 1.3 cannot pass
-  at the release bars ([runs/power-rev13.rst](runs/power-rev13.rst)). Three
-  survivors are equal by the project's equivalence runs on revision 1.3's
-  RTL (`make rev13-mutant-proofs`) but undecided by sign-off, whose proofs
-  stop at eight time frames and whose set-aside analysis stops at a 22 s
-  CPU limit on all six survivors: survivor 9 given the reset protocol,
-  survivor 10 (a gate's test pin stuck low) wherever `test_mode` is held
-  low, and survivor 19 on its own unit for any inputs. The other three (2, 5 and 20) are gaps
-  of the bench, which is revision 1.2's with only `REVISION` changed so that
-  the workload and activity compare like for like; it already has the
-  twelve runs that sign-off allows, so their answers would be new stimulus
-  and checks inside existing runs other than the workload's (by reading,
-  survivors 2 and 5 need operations and row ends that reach particular queue
-  entries, which no run now sends). The run of survivor 19 on the whole labeler ended
-  undecided and stays in the list as a miss.
+  at the release bars ([runs/mutants-rev13.rst](runs/mutants-rev13.rst)).
+  Sign-off's proofs stop at eight time frames and its set-aside analysis at
+  a 22 s CPU limit, and it decides none of the five survivors. The
+  project's equivalence runs on revision 1.3's RTL (`make
+  rev13-mutant-proofs`) show four equal: survivor 9 given the reset
+  protocol, survivor 10 (a gate's test pin stuck low) wherever `test_mode`
+  is held low, survivor 19 on its own unit for any inputs, and survivor 20
+  (the output FIFO's port B read flag during BIST) where the output unit
+  takes port B's data. Survivor 5 holds the row-short flag of calibration
+  queue entry 5, which the labeler reads only with a row end, and every row
+  end is written to entry 7; that rests on reading the RTL, and its
+  equivalence run is undecided. The runs of survivor 19 on the whole
+  labeler and of survivor 5 stay in the list as misses, so that target
+  ends with two failed runs.
+- Release 1.0's locked bench does not reach survivor 2's queue bit either
+  (its change on release 1.0's RTL passes all twelve locked runs); the
+  locked bench is not changed.
+- Every gate enable of `adc_rx`, `calib`, `out_tx` and `sequencer`, and
+  some of `spi_regs` and `labeler_free` (165 of 281), ORs in its domain's
+  reset for the two-state simulator: 287 cells and 2,461 um2 by
+  `make rev13-reset-term-cost`, about 0.01 mW on the workload by estimate,
+  and the gated banks clock through reset. It is a candidate for the next
+  revision of the RTL ([doc/plan.rst](doc/plan.rst), Banks).
 - Revision 1.3's placed utilization is 52.53%, 0.03 points above the
   check's floor, because its gates removed cells from a netlist that keeps
-  release 1.0's outline.
+  release 1.0's outline, kept for pin-for-pin compatibility. At 53% the
+  core would be about 2,171 um square, 9.5 um less on each side.
 - Sign-off's power check counts an SRAM's read, write and enable pins as
   independent, so memories whose read enable follows their macro enable are
   undercounted: revision 1.3's reference memories show 0.061 mW each where
@@ -217,6 +239,8 @@ platform from `$FLOW_HOME` (`/opt/orfs/flow`).
 | `make checks`, `make eco-checks`, `make worst-paths` | the project's own checks and the worst paths |
 | `make release-hold-compare`, `make eco-hold-compare`, `make grade-hold-compare` | hold of every endpoint at the drawn width beside sign-off's (also `spares-`, `rev12-`, `rev13-hold-compare`) |
 | `make rev13-mutant-proofs` | equivalence runs for revision 1.3's mutation survivors |
+| `make rev13-bench-survivors` | revision 1.3's bench on copies with a mutation survivor applied, each of which must fail its run |
+| `make rev13-reset-term-cost` | synthesis of revision 1.3 without the reset term of its gate enables, beside its own |
 
 The test command, which `.ci/run` calls, is `make ci`. `build/` can be a link
 to a folder outside the checkout. Every stage is redone when the content of
