@@ -72,6 +72,9 @@ OPENROAD := openroad -no_splash -threads 4 -exit
 CHECK_PLACED_DEF ?= $(FLOW_BUILD)/3_place.def
 CHECK_FINAL_DEF ?= $(FLOW_BUILD)/final.def
 CHECK_SPEF ?= $(FLOW_BUILD)/final_core.spef
+
+CHECK_SPEF_SLOW = $(call corner_spef_dir,$(FLOW_BUILD))/final_slow.spef
+CHECK_SPEF_FAST = $(call corner_spef_dir,$(FLOW_BUILD))/final_fast.spef
 CHECK_FUNC_SDC ?= constraints/wmsp_func.sdc
 CHECK_SLEW_SDCS ?=
 
@@ -89,8 +92,12 @@ check-utilization:
 	$(call openroad_check,UTILIZATION_DEF=$(CHECK_PLACED_DEF),utilization.tcl,utilization)
 	$(call openroad_check,UTILIZATION_DEF=$(CHECK_FINAL_DEF),utilization.tcl,utilization)
 
-check-clock-tree:
-	$(call openroad_check,CLOCK_DEF=$(CHECK_FINAL_DEF) CLOCK_SPEF=$(CHECK_SPEF) \
+.PHONY: check-corner-spefs
+check-corner-spefs:
+	@$(call corner_spefs,$(FLOW_BUILD))
+
+check-clock-tree: check-corner-spefs
+	$(call openroad_check,CLOCK_DEF=$(CHECK_FINAL_DEF) CLOCK_SPEF=$(CHECK_SPEF_SLOW) \
 	    CLOCK_SDC=$(CHECK_FUNC_SDC),clock_tree.tcl,clock-tree)
 
 check-hold-buffers:
@@ -103,9 +110,9 @@ check-ir-shift:
 	$(call openroad_check,IR_DEF=$(CHECK_FINAL_DEF) IR_SPEF=$(CHECK_SPEF) IR_SDC=constraints/wmsp_shift.sdc \
 	    IR_OUT=$(CHECK_BUILD)/ir_shift,ir_shift.tcl,ir-shift)
 
-check-clock-slew:
-	@$(if $(CHECK_SLEW_SDCS),SLEW_SDCS="$(CHECK_SLEW_SDCS)") SLEW_DEF=$(CHECK_FINAL_DEF) SLEW_SPEF=$(CHECK_SPEF) \
-	    checks/clock_slew.sh
+check-clock-slew: check-corner-spefs
+	@$(if $(CHECK_SLEW_SDCS),SLEW_SDCS="$(CHECK_SLEW_SDCS)") SLEW_DEF=$(CHECK_FINAL_DEF) SLEW_SPEF_TYP=$(CHECK_SPEF) \
+	    SLEW_SPEF_SLOW=$(CHECK_SPEF_SLOW) SLEW_SPEF_FAST=$(CHECK_SPEF_FAST) checks/clock_slew.sh
 
 .PHONY: check-utilization-selftest check-clock-tree-selftest check-hold-buffers-selftest \
 	check-shift-groups-selftest check-ir-shift-selftest check-clock-slew-selftest check-signal-layers-selftest
@@ -114,9 +121,9 @@ check-utilization-selftest:
 	    UTILIZATION_DEF=$(CHECK_CASES)/utilization_sparse.def $(OPENROAD) checks/utilization.tcl,\
 	    ^utilization: FAIL, .* under the 53% target)
 
-check-clock-tree-selftest:
+check-clock-tree-selftest: check-corner-spefs
 	$(call expect_failure,check-clock-tree,\
-	    CLOCK_FAULT=$(CHECK_CASES)/clock_overload.tcl CLOCK_DEF=$(CHECK_FINAL_DEF) CLOCK_SPEF=$(CHECK_SPEF) \
+	    CLOCK_FAULT=$(CHECK_CASES)/clock_overload.tcl CLOCK_DEF=$(CHECK_FINAL_DEF) CLOCK_SPEF=$(CHECK_SPEF_SLOW) \
 	    CLOCK_SDC=$(CHECK_FUNC_SDC) $(OPENROAD) checks/clock_tree.tcl,\
 	    ^clock-tree: MISS skew)
 
@@ -146,16 +153,24 @@ check-ir-shift-selftest:
 	    $(OPENROAD) checks/ir_shift.tcl,\
 	    ^ir-shift: FAIL, .* is over 2%)
 
-# Fail a tree over a tight limit and a mode without a limit
-check-clock-slew-selftest:
+# Fail a tree over a tight limit, a mode without a limit, a corner without
+# its parasitics and a nominal extraction that is missing
+check-clock-slew-selftest: check-corner-spefs
 	$(call expect_failure,check-clock-slew,\
 	    SLEW_SDCS=$(CHECK_CASES)/clock_slew_tight.sdc SLEW_CORNERS=slow SLEW_DEF=$(CHECK_FINAL_DEF) \
-	    SLEW_SPEF=$(CHECK_SPEF) CHECK_BUILD=$(CHECK_BUILD)/selftest checks/clock_slew.sh,\
+	    SLEW_SPEF_SLOW=$(CHECK_SPEF_SLOW) CHECK_BUILD=$(CHECK_BUILD)/selftest checks/clock_slew.sh,\
 	    ^clock-slew: +[^ ]+ [0-9.]+ ns$$)
 	$(call expect_failure,check-clock-slew-missing,\
 	    SLEW_SDCS=$(CHECK_CASES)/clock_slew_missing.sdc SLEW_CORNERS=slow SLEW_DEF=$(CHECK_FINAL_DEF) \
-	    SLEW_SPEF=$(CHECK_SPEF) CHECK_BUILD=$(CHECK_BUILD)/selftest checks/clock_slew.sh,\
+	    SLEW_SPEF_SLOW=$(CHECK_SPEF_SLOW) CHECK_BUILD=$(CHECK_BUILD)/selftest checks/clock_slew.sh,\
 	    ^clock-slew: FAIL.* no clock slew limit)
+	$(call expect_failure,check-clock-slew-corner,\
+	    SLEW_CORNERS=fast SLEW_DEF=$(CHECK_FINAL_DEF) SLEW_SPEF_SLOW=$(CHECK_SPEF_SLOW) \
+	    CHECK_BUILD=$(CHECK_BUILD)/selftest checks/clock_slew.sh,\
+	    ^clock-slew: FAIL.* no parasitics for the fast corner)
+	$(call expect_failure,check-corner-spefs,\
+	    tclsh flow/corner_spef.tcl $(CHECK_BUILD)/selftest/missing.spef $(CHECK_BUILD)/selftest/parasitics,\
+	    ^corner-spef: FAIL, missing)
 
 # Signal wires of the routed layout on Metal1 to Metal5 only
 .PHONY: check-signal-layers check-signal-layers-selftest

@@ -4,7 +4,6 @@ set -eu -o pipefail
 
 flow=${FLOW_BUILD:-build/flow}
 layout=${SLEW_DEF:-$flow/final.def}
-parasitics=${SLEW_SPEF:-$flow/final_core.spef}
 sdcs=${SLEW_SDCS:-constraints/wmsp_func.sdc constraints/wmsp_mbist.sdc constraints/wmsp_shift.sdc constraints/wmsp_capture.sdc}
 corners=${SLEW_CORNERS:-slow typ fast}
 out=${CHECK_BUILD:-build/checks}/clock_slew
@@ -44,7 +43,18 @@ for sdc in $sdcs; do
     fi
     for corner in $corners; do
         log=$out/${corner}_$mode.log
-        echo "clock-slew: $corner corner, $mode, limit $limit ns"
+        case $corner in
+            slow) parasitics=${SLEW_SPEF_SLOW:-} ;;
+            typ) parasitics=${SLEW_SPEF_TYP:-} ;;
+            fast) parasitics=${SLEW_SPEF_FAST:-} ;;
+            *) parasitics= ;;
+        esac
+        if [ -z "$parasitics" ]; then
+            echo "clock-slew: FAIL, no parasitics for the $corner corner"
+            status=1
+            continue
+        fi
+        echo "clock-slew: $corner corner, $mode, limit $limit ns, $parasitics"
         SLEW_CORNER=$corner SLEW_SDC=$sdc SLEW_LIMIT=$limit SLEW_DEF=$layout SLEW_SPEF=$parasitics \
             SLEW_PINS=$out/${corner}_$mode.pins \
             openroad -no_splash -exit checks/clock_slew.tcl > "$log" 2>&1 || status=1

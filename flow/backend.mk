@@ -24,13 +24,21 @@ FINISH_INPUTS = $(FLOW_BUILD)/5_route.sha256 $(BACKEND_TCL) flow/finish.tcl flow
 	$(PNR_OPTIONS_TCL) $(EXTRACT_RULES)
 GDS_INPUTS = $(FLOW_BUILD)/6_finish.sha256 flow/gds.py flow/fill.py
 
+# Parasitics of a layout's slow and fast corners: the flow's own where it
+# extracts like sign-off, otherwise copies of the nominal extraction with
+# sign-off's capacitance scale of each corner, written by corner_spefs into
+# the layout's corners folder. The typical corner reads the nominal one.
+corner_spef_dir = $(if $(EXTRACT_RULES),$(1),$(1)/corners)
+corner_spefs = $(if $(EXTRACT_RULES),ls $(1)/final_slow.spef $(1)/final_fast.spef > /dev/null,\
+	tclsh flow/corner_spef.tcl $(1)/final_core.spef $(1)/corners)
+
 # Layout that the hand-off views and IR maps are made from, and their folders.
 # Point HANDOFF_LAYOUT at a finished layout, with FLOW_BUILD elsewhere, to
 # write views of it without rebuilding it.
 HANDOFF_LAYOUT ?= $(FLOW_BUILD)
 VIEWS_DIR ?= $(HANDOFF_LAYOUT)/views
 VIEWS_INPUTS = $(HANDOFF_LAYOUT)/6_finish.sha256 $(HANDOFF_LAYOUT)/7_gds.sha256 $(BACKEND_TCL) \
-	flow/views.tcl flow/mode_sdc.tcl $(wildcard constraints/*.sdc) $(wildcard constraints/*.tcl) \
+	flow/views.tcl flow/mode_sdc.tcl flow/corner_spef.tcl flow/extract.tcl $(wildcard constraints/*.sdc) $(wildcard constraints/*.tcl) \
 	$(wildcard $(dir $(SDC))*.sdc $(dir $(SDC))*.tcl)
 
 .PHONY: cts grt route finish gds views layout-picture ir-maps
@@ -150,9 +158,12 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/7_gds.sha256 $(FLOW_BUILD)/final.def
 # of its own, netlist, SPEF, chain map and the constraints of every mode
 $(VIEWS_DIR)/wmsp_chip.lef: $(VIEWS_DIR)/views.sha256 $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.gds
 	@mkdir -p $(VIEWS_DIR)
+	@$(call corner_spefs,$(HANDOFF_LAYOUT))
 	@for corner in slow typ fast; do \
-	    echo "flow: views at the $$corner corner, log in $(VIEWS_DIR)/$$corner.log"; \
-	    VIEW_CORNER=$$corner VIEWS_LAYOUT=$(HANDOFF_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) \
+	    spef=$(call corner_spef_dir,$(HANDOFF_LAYOUT))/final_$$corner.spef; \
+	    [ $$corner != typ ] || spef=$(HANDOFF_LAYOUT)/final_core.spef; \
+	    echo "flow: views at the $$corner corner with $$spef, log in $(VIEWS_DIR)/$$corner.log"; \
+	    VIEW_CORNER=$$corner VIEW_SPEF=$$spef VIEWS_LAYOUT=$(HANDOFF_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) \
 	        $(PNR) flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 || \
 	        { tail -n 20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
 	done

@@ -9,13 +9,15 @@ SYNTH_DIR ?= build/synth
 REPORT_BUILD ?= build/reports
 WORST_DEF ?= $(FLOW_BUILD)/final.def
 WORST_SPEF ?= $(FLOW_BUILD)/final_core.spef
+WORST_LAYOUT = $(patsubst %/,%,$(dir $(WORST_SPEF)))
 
 .PHONY: worst-paths unit-cells
 
 # Time one corner in a session of its own, for the delays $(2)
 define worst_session
 	@echo "worst-paths: $(1) corner, log in $(REPORT_BUILD)/worst_paths_$(1).log"
-	@WORST_CORNER=$(1) WORST_DELAYS="$(2)" WORST_DEF=$(WORST_DEF) WORST_SPEF=$(WORST_SPEF) \
+	@WORST_CORNER=$(1) WORST_DELAYS="$(2)" WORST_DEF=$(WORST_DEF) \
+	    WORST_SPEF=$(if $(filter typ,$(1)),$(WORST_SPEF),$(call corner_spef_dir,$(WORST_LAYOUT))/final_$(1).spef) \
 	    WORST_OUT=$(REPORT_BUILD)/worst_paths \
 	    $(PNR) flow/worst_paths.tcl > $(REPORT_BUILD)/worst_paths_$(1).log 2>&1 || \
 	    { tail -n 20 $(REPORT_BUILD)/worst_paths_$(1).log; echo "worst-paths: FAIL at the $(1) corner"; exit 1; }
@@ -27,6 +29,7 @@ endef
 # Worst setup at the slow corner and worst hold at each corner, every mode
 worst-paths:
 	@mkdir -p $(REPORT_BUILD)
+	@$(call corner_spefs,$(WORST_LAYOUT))
 	$(call worst_session,slow,max min)
 	$(call worst_session,typ,min)
 	$(call worst_session,fast,min)

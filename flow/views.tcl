@@ -14,11 +14,12 @@ read_db $layout_dir/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-# Read the parasitics of the core nets alone
+# Read this corner's parasitics of the core nets alone
 # The extraction counts the stacked pin shapes of each bond pad as 1.6 pF on
 # its port net, where sign-off finds about 0.25 pF, so the 56 port nets are
 # left without wire and the board load stays the model's only load there.
-read_spef $layout_dir/final_core.spef
+read_spef $::env(VIEW_SPEF)
+puts "views: parasitics $::env(VIEW_SPEF)
 
 # Write the timing model of this corner
 write_timing_model -library_name wmsp_chip_$corner $views_dir/wmsp_chip_$corner.lib
