@@ -146,6 +146,11 @@ cycle *s* x ``STEP_PERIOD``. During step *s*:
 A step starts in the cycle in which ``tx_addr`` changes and ``tx_drive``
 rises.
 
+A write that sets ``seq_run`` while the sequencer is stopped starts a frame.
+Step 0 starts within 6 core cycles after edge 32 of the write. While the
+sequencer is stopped, ``tx_drive`` and ``tx_convert`` are 0 and ``tx_addr``
+keeps its last value (0 after ``rst_n``).
+
 After step 63, ``tx_drive`` stays 0 and ``tx_addr`` keeps 63 until
 ``FRAME_PERIOD`` cycles have passed since the frame started. The next frame
 then starts at once if ``seq_run`` is still 1. Clearing ``seq_run`` lets the
@@ -195,6 +200,11 @@ The ADC FIFO holds 64 entries of LANES samples (128 entries at LANES = 1),
 which is two rows at LANES = 1 and 2. When it is full an arriving sample is
 dropped and ``adc_fifo_overflow`` is flagged once for that row. The row that
 lost the sample is then short and is padded as above.
+
+An overflow that loses 64 rows or more in a row loses whole frames without a
+mark, because the core side sees only row numbers. A frame can then hold
+rows of two sensor frames, and frame numbers count the frames labeled. Such
+frames carry flags [0] and [2].
 
 Calibration
 ===========
@@ -252,15 +262,17 @@ cycle between edges 8 and 16.
 While ``spi_cs_n`` is high the SPI bit counter and shift register are held
 clear, so every transfer starts from bit 31. ``spi_cs_n`` must stay high for at
 least one ``spi_sclk`` period (40 ns) between transfers, and for at least 1 us
-after ``rst_n`` rises.
+after ``rst_n`` rises. ``spi_sclk`` is high for at least 20 ns and low for at
+least 20 ns.
 
 Registers
 =========
 
 Registers are 16 bits wide at 7-bit addresses. Reads of an unlisted address
 return 0 and writes to it are ignored. Writes to read-only registers are
-ignored. Reset values are set by ``rst_n``. Unless noted, a soft reset keeps
-the registers.
+ignored. Reset values are set by ``rst_n``. Bits outside a register's fields
+read 0, and writes to them are ignored. ``REF_CMD`` reads 0. Unless noted, a
+soft reset keeps the registers.
 
 +--------------+----------------+--------+--------+----------------------------------------------------+
 | Address      | Name           | Access | Reset  | Fields                                             |
@@ -297,7 +309,7 @@ the registers.
 +--------------+----------------+--------+--------+----------------------------------------------------+
 | 0x0E         | FRAME_COUNT    | RO     | 0x0000 | frames labeled since reset, wraps at 65,536        |
 +--------------+----------------+--------+--------+----------------------------------------------------+
-| 0x0F         | REVISION       | RO     | 0x0102 | [15:8] major and [7:0] minor revision, from        |
+| 0x0F         | REVISION       | RO     | 0x0103 | [15:8] major and [7:0] minor revision, from        |
 |              |                |        |        | revision 1.1 on                                    |
 +--------------+----------------+--------+--------+----------------------------------------------------+
 | 0x10         | BIST_CTRL      | RW     | 0x0000 | [0] inject a fault, [4:1] macro to inject (0 to    |
@@ -310,6 +322,10 @@ the registers.
 | 0x20 to 0x2C | BIST_SIG0 to   | RO     | 0x0000 | 16-bit signature of macro 0 to 12                  |
 |              | BIST_SIG12     |        |        |                                                    |
 +--------------+----------------+--------+--------+----------------------------------------------------+
+
+``STATUS[0]`` (frame active) is 1 while the sequencer is in a frame, from
+the start of step 0 until max(``FRAME_PERIOD``, 64 x ``STEP_PERIOD``) cycles
+have passed, with no break between back-to-back frames.
 
 Macros are numbered in this order for ``BIST_CTRL``, ``BIST_FAIL`` and the
 signatures: 0 to 3 ``u_ref0`` to ``u_ref3``, 4 to 6 ``u_lmap0`` to
@@ -326,6 +342,7 @@ Revision                           Read at 0x0F
 release 1.0                        0x0000
 revision 1.1 and the 125 MHz grade 0x0101
 revision 1.2                       0x0102
+revision 1.3                       0x0103
 ================================== ==================
 
 Revision 1.2 adds the output stall flag ``ERRORS[4]``, which the earlier
@@ -336,12 +353,12 @@ Side effects
 ------------
 
 CTRL
-  Every write sets ``seq_run`` to bit 0. Writing 1 to bit 1 or bit 2 starts
-  a core or link soft reset. The bit reads 1 until the reset has finished and
-  then clears itself. A core soft reset also clears ``seq_run`` and
-  ``FRAME_COUNT``, so you must set ``seq_run`` again afterwards. Writing 1 to
-  bit 3 requests BIST, and the bit reads 0. ``STATUS[2]`` shows the test
-  running.
+  A write sets ``seq_run`` to bit 0, and a write with bit 1 set leaves
+  ``seq_run`` at 0. Writing 1 to bit 1 or bit 2 starts a core or link soft
+  reset. The bit reads 1 until the reset has finished and then clears itself.
+  A core soft reset also clears ``seq_run`` and ``FRAME_COUNT``, so you must
+  set ``seq_run`` again afterwards. Writing 1 to bit 3 requests BIST, and the
+  bit reads 0. ``STATUS[2]`` shows the test running.
 
 ERRORS
   Writing 1 to a bit clears it. A flag raised in the same cycle as the clear
@@ -369,10 +386,12 @@ BIST_CTRL
   as a stuck cell would, before the compare and the signature. Every read of
   that address then fails, which a testbench can see through ``BIST_FAIL``,
   ``BIST_FAIL_ADDR`` and a signature of that macro that differs from the
-  passing one, without a real fault.
+  passing one, without a real fault. An injection at a macro above 12, or
+  at an address beyond the macro's words, injects nothing.
 
 BIST_FAIL, BIST_FAIL_ADDR, BIST_SIG0 to BIST_SIG12
-  Cleared when BIST starts and valid once ``STATUS[3]`` is 1. Each signature
+  These registers and ``STATUS[4]`` are cleared when BIST starts and valid
+  once ``STATUS[3]`` is 1. Each signature
   is a 16-bit shift register with feedback polynomial x^16 + x^12 + x^5 + 1,
   started at 0, that takes one step for every 16-bit slice of every read of
   its macro, low slice first, with the slice XORed into the shifted value. A
@@ -521,8 +540,20 @@ Where requests meet
 | the pipeline is not   |                                                                         |
 | idle                  |                                                                         |
 +-----------------------+-------------------------------------------------------------------------+
-| BIST requested while  | Runs for about 18,000 core cycles, then resets both domains. References |
-| idle                  | must be reloaded                                                        |
+| BIST requested while  | Ignored. The running test continues, and ``ERRORS[5]`` stays clear      |
+| BIST runs             |                                                                         |
++-----------------------+-------------------------------------------------------------------------+
+| ``CTRL`` write of bit | Forbidden. The host must wait for ``STATUS[3]`` before it requests a    |
+| 1 or bit 2 while      | soft reset                                                              |
+| BIST runs             |                                                                         |
++-----------------------+-------------------------------------------------------------------------+
+| ``REF_CMD`` write     | The fill is done, and the word is not read                              |
+| with bits 0 and 1     |                                                                         |
+| both set              |                                                                         |
++-----------------------+-------------------------------------------------------------------------+
+| BIST requested while  | Runs, then resets both domains. ``STATUS[3]`` is 1 from 17,962 to       |
+| idle                  | 17,964 core cycles after edge 32 of the ``CTRL`` write, and             |
+|                       | ``scan_out[1]`` rises one core cycle later. References must be reloaded |
 +-----------------------+-------------------------------------------------------------------------+
 | Pause during a packet | The packet continues after the pause without a lost or repeated word    |
 +-----------------------+-------------------------------------------------------------------------+

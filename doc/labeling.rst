@@ -208,7 +208,8 @@ Allocation
   allocated, stamp 0, and an ``INIT`` is pushed. When no released label is
   left, the crossing stays unlabelled. Its map and line buffer entries are not
   valid, no run opens, its vf is still sent in the void stream and FRAME_END
-  flag [1] is set. The next foreground crossing tries again.
+  flag [1] is set. The next foreground crossing tries again. An exhaustion
+  pushes nothing, so it never waits for a queue slot.
 
 Run
   A run is a stretch of labelled crossings in one row. It closes on a
@@ -264,8 +265,9 @@ Operation queue occupancy
 
 Whether a push finds the queue full is decided on a count that the labeler
 keeps itself. It enters each operation with its cycle count from the table
-above and counts down the head operation once in every cycle in which the
-labeler has an entry (hold cycles excepted). The operation reaches the
+above and counts down the head operation once in every cycle that
+``frame_cycles`` counts, FRAME START and ROW END cycles included and hold
+cycles excepted. The operation reaches the
 features unit through a register, so an operation pushed in counted cycle *k*
 starts counting down in counted cycle *k* + 2 at the earliest. A push is
 refused when the count shows four operations at the start of the cycle. The features unit runs its

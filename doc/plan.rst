@@ -446,7 +446,8 @@ and all ones):
 
 The two-port macros are written and read through port A, and the last element
 reads them through port B. With the clock switches before and after and the
-final resets, a run takes about 18,000 core cycles (150 us).
+final resets, a run takes the length given in *Rewarewa-WMSP interface*,
+Where requests meet.
 
 The controller logs the first failing macro and address. It also keeps a
 16-bit signature of the read data of every macro, a shift register with
