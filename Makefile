@@ -53,7 +53,7 @@ model-check:
 	python3 model/gen_cases.py --check
 
 # Landing checks
-ci: model-check bench eco-bench eco-bench-selftest grade-bench rev12-bench rev12-bench-selftest rev13-bench rev13-bench-survivors \
+ci: model-check bench eco-bench eco-bench-selftest grade-bench rev12-bench rev12-bench-selftest rev13-bench rev13-bench-survivors rev13-bench-unmended \
 	spares-report-selftest eco-paths-selftest stage-paths-selftest hold-compare-selftest check-hold-buffers-selftest \
 	test-mode test-mode-selftest rev13-test-mode place gates gates-selftest check-floorplan equiv-placed early rev13-early
 

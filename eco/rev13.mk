@@ -109,7 +109,7 @@ rev13-power-units:
 # Revision 1.3 from synthesis to its sign-off, checks and maps
 rev13-signoff: rev13-views
 	@status=0; $(MAKE) -k rev13-signoff-run || status=1; \
-	    $(MAKE) -k rev13-bench-survivors rev13-spare-report rev13-checks rev13-checks-selftest rev13-ir-maps rev13-stage-paths \
+	    $(MAKE) -k rev13-bench-survivors rev13-bench-unmended rev13-spare-report rev13-checks rev13-checks-selftest rev13-ir-maps rev13-stage-paths \
 	        rev13-hold-compare rev13-power-units || status=1; \
 	    exit $$status
 
@@ -150,14 +150,32 @@ rev13-bench-survivors:
 	    $(MAKE) --no-print-directory rev13-bench-survivor SURVIVOR=$$name || status=1; \
 	done; exit $$status
 
+# Revision 1.3's bench on copies with one of its mends taken out. Each
+# patch under tests/unmended/rev13 puts back the RTL before one mend, and
+# the run that holds the chip to that mend must fail at its check, and no
+# other run.
+REV13_UNMENDED ?= u1_close_dropped u2_record_behind_row u3_scan_out_copy
+REV13_SURVIVOR_RUN_u1_close_dropped = test=overflow
+REV13_SURVIVOR_ERROR_u1_close_dropped = BENCH ERROR: no FRAME_END of frame 1
+REV13_SURVIVOR_RUN_u2_record_behind_row = test=merge_free
+REV13_SURVIVOR_ERROR_u2_record_behind_row = BENCH ERROR: ERRORS\[0\] set in frame
+REV13_SURVIVOR_RUN_u3_scan_out_copy = test=row_errors
+REV13_SURVIVOR_ERROR_u3_scan_out_copy = BENCH ERROR hold: scan_out\[3\] changed
+.PHONY: rev13-bench-unmended
+rev13-bench-unmended:
+	@status=0; for name in $(REV13_UNMENDED); do \
+	    $(MAKE) --no-print-directory rev13-bench-survivor SURVIVOR=$$name SURVIVOR_DIR=tests/unmended/rev13 || status=1; \
+	done; exit $$status
+
+SURVIVOR_DIR ?= tests/mutants/rev13
 .PHONY: rev13-bench-survivor
 rev13-bench-survivor:
-	@test -n "$(SURVIVOR)" -a -f tests/mutants/rev13/$(SURVIVOR).patch || \
-	    { echo "rev13-bench-survivor: FAIL, no patch tests/mutants/rev13/$(SURVIVOR).patch"; exit 1; }
+	@test -n "$(SURVIVOR)" -a -f $(SURVIVOR_DIR)/$(SURVIVOR).patch || \
+	    { echo "rev13-bench-survivor: FAIL, no patch $(SURVIVOR_DIR)/$(SURVIVOR).patch"; exit 1; }
 	@test -n "$(REV13_SURVIVOR_RUN_$(SURVIVOR))" || \
 	    { echo "rev13-bench-survivor: FAIL, no run named for $(SURVIVOR)"; exit 1; }
 	@$(MAKE) --no-print-directory rev13-src REV13_BUILD=$(REV13_SURVIVOR_BUILD)/$(SURVIVOR) \
-	    REV13_PATCHES="$(REV13_PATCHES) tests/mutants/rev13/$(SURVIVOR).patch" > /dev/null
+	    REV13_PATCHES="$(REV13_PATCHES) $(SURVIVOR_DIR)/$(SURVIVOR).patch" > /dev/null
 	@out=build/signoff/r13-mut-$(SURVIVOR); log=$(REV13_SURVIVOR_BUILD)/$(SURVIVOR)/bench.log; \
 	echo "rev13-bench-survivor: $(SURVIVOR), log in $$log"; \
 	if signoff run signoff/wmsp_125_rev13.toml -D rev13=$(REV13_SURVIVOR_BUILD)/$(SURVIVOR) --only design,bench -j 4 \

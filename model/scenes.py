@@ -3,6 +3,7 @@ import math
 import random
 from dataclasses import dataclass, field
 
+import labeling
 from calib import ReferenceMemory, SampleTable, pack_half, pack_word, unpack_half
 
 THRESH = 128
@@ -221,4 +222,13 @@ def row_pairs():
                  masks, SPARE_WORD)
 
 
-SCENES = [empty, merge_free, thin, dense, slug, worst_row, exhaustion, row_short, row_pairs]
+# A new 45% random speckle in every frame, under the fill word alone
+SPECKLE_FRAMES = 10
+
+
+def speckle():
+    masks = [labeling.speckle(frame) for frame in range(SPECKLE_FRAMES)]
+    return Scene("speckle", "a new 45% random speckle in every frame", 20, masks)
+
+
+SCENES = [empty, merge_free, thin, dense, slug, worst_row, exhaustion, row_short, row_pairs, speckle]
