@@ -86,7 +86,11 @@ supplies use ``sg13g2_IOPadVdd`` and ``sg13g2_IOPadVss``, I/O supplies
 
 In functional mode the board must tie ``test_mode``, ``scan_en`` and
 ``scan_in[3:0]`` low. ``scan_out[3:0]`` then carry four status levels, each
-registered on the core clock:
+registered on the core clock and held for at least three core cycles. A
+change that comes sooner waits until the level has lasted three cycles, so a
+pin can follow its status bit up to two cycles late, a pulse shorter than
+three cycles is shown for three, and a level that changes and changes back
+within the hold is not shown.
 
 =============== =====================================
 Pin             Level
@@ -126,8 +130,9 @@ at the chip pin.
 | (functional)             |           | ``core_clk`` |                                           |
 +--------------------------+-----------+--------------+-------------------------------------------+
 
-The sequencer outputs hold every value for at least three core cycles, so the
-board may sample them up to 12 ns after the launching edge. The drivers and
+The sequencer outputs and the ``scan_out`` levels hold every value for at
+least three core cycles, so the board may sample them up to 12 ns after the
+launching edge. The drivers and
 loads assumed for timing are a ``sg13g2_buf_4`` driver on every input and a
 5 pF load on every output.
 
@@ -364,9 +369,10 @@ ERRORS
   Writing 1 to a bit clears it. A flag raised in the same cycle as the clear
   stays set.
 
-  ``out_stall`` (bit 4) is set in every core cycle in which the output FIFO
-  is full while a word waits for it, either a void-fraction word from the
-  labeler or a record word from the closer. When you see an ADC FIFO
+  ``out_stall`` (bit 4) is set in every core cycle in which a word waits for
+  room in the output FIFO: a record word from the closer while the FIFO is
+  full, or the first void-fraction word of a row while the FIFO has fewer
+  than the row's 32 free words. When you see an ADC FIFO
   overflow (bit 0), bit 4 tells you whether the output side held the
   pipeline, through ``out_pause`` or the link rate.
 
@@ -572,7 +578,7 @@ Where requests meet
 |                       | ADC FIFO can then overflow, but the output FIFO never does.             |
 |                       | ``frame_cycles`` counts only cycles in which the labeler holds an       |
 |                       | entry, so it does not change. ``ERRORS[4]`` is set in every cycle in    |
-|                       | which a void or record word waits                                       |
+|                       | which a word waits for room, as ``ERRORS`` describes                    |
 +-----------------------+-------------------------------------------------------------------------+
 | Sweep of frame *t*    | The first entry of frame *t* + 2 waits until the sweep has ended, and   |
 | still running when    | no void word of that frame is sent before the sweep's last record. Flag |

@@ -421,6 +421,23 @@ take their normal time, and the 10 kHz frame has its idle gap of 536 cycles
 after step 63. The worst row therefore leaves 43 cycles of margin. The slowest frame
 in the table, the stripes, leaves 3,582 cycles (30%) of the 10 kHz frame.
 
+The frame-end sweep is not part of ``frame_cycles``. The sweep of frame *t*
+runs beside frame *t* + 1 and must end before frame *t* + 2 takes its first
+entry, which at the default registers comes about 12,300 cycles after the
+last row of frame *t*. It takes 3 cycles for each of the 512 labels and 20
+more for each closed bubble, whose 15-word BUBBLE packet shares the output
+port with the void rows. At 125 MHz the 100 MHz link sets the pace: a step
+of 176 core cycles lasts 140.8 link cycles, of which a VOID_ROW packet takes
+34, so a record leaves every 24.7 core cycles. At 118 MHz the sweep itself
+sets it, at about 23 cycles a record. While frame *t* + 1 makes many unions
+the sweep waits for the parent table, and a record then takes up to about 35
+cycles. A sweep therefore keeps pace with up to about 300 closed bubbles a
+frame. The label pool holds a steady flow to about 170 closed bubbles a
+frame, because labels freed by the sweep of frame *t* return at frame
+*t* + 2. In the bench's ten frames of 45% speckle the largest sweep closes
+97 bubbles and its FRAME_END leaves 5,140 cycles after the frame's last
+VOID_ROW packet.
+
 Unit interfaces
 ===============
 

@@ -152,8 +152,10 @@ ADC FIFO. The FIFO holds two rows, so one row may take up to two steps
 (352 cycles at the default ``STEP_PERIOD`` of 176) while the rows around it
 take their normal time. The worst row takes 309 cycles at every LANES, and its
 scene fills at most 76 of the 128 FIFO entries at LANES = 1. The idle gap
-after step 63 (11,800 - 64 x 176 = 536 cycles) lets the pipeline and the
-frame-end sweep catch up before the next frame.
+after step 63 (11,800 - 64 x 176 = 536 cycles) lets the pipeline catch up
+before the next frame. The frame-end sweep runs beside the next frame and
+has until the frame after it, and its budget is given with the labeling
+budgets (*Labeling pipeline*, section Budgets).
 
 Size
 ====
