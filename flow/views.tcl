@@ -19,7 +19,7 @@ read_sdc $::env(SDC)
 # its port net, where sign-off finds about 0.25 pF, so the 56 port nets are
 # left without wire and the board load stays the model's only load there.
 read_spef $::env(VIEW_SPEF)
-puts "views: parasitics $::env(VIEW_SPEF)
+puts "views: parasitics $::env(VIEW_SPEF)"
 
 # Write the timing model of this corner
 write_timing_model -library_name wmsp_chip_$corner $views_dir/wmsp_chip_$corner.lib
