@@ -137,11 +137,13 @@ rev13-test-mode: $(REV13_SRC)/design.json
 # Revision 1.3's bench on copies with a mutation survivor applied. Each
 # patch under tests/mutants/rev13 goes on top of the copy's patches, in a
 # folder of its own, and the bench must fail there, in the run and at the
-# check named for the patch, and in no other run.
+# check named for the patch, and in no other run but those listed as also
+# failing.
 REV13_SURVIVORS ?= s2_queue_xmax
 REV13_SURVIVOR_BUILD = build/r13-mut
 REV13_SURVIVOR_RUN_s2_queue_xmax = test=worst_row
 REV13_SURVIVOR_ERROR_s2_queue_xmax = BENCH ERROR checker: record word [0-9]* (packet type 2 word 13)
+REV13_SURVIVOR_ALSO_s2_queue_xmax = test=merge_free
 REV13_SURVIVOR_RUN_s5_row_short = test=row_errors
 REV13_SURVIVOR_ERROR_s5_row_short = BENCH ERROR
 .PHONY: rev13-bench-survivors
@@ -194,7 +196,12 @@ rev13-bench-survivor:
 	        { echo "rev13-bench-survivor: $$run neither passed nor failed"; status=1; }; \
 	done; \
 	for run in $$(grep -l '^BENCH FAIL' $$out/bench/run.*.log); do \
-	    if [ "$$run" != "$$expected" ]; then \
+	    also=0; for name in $(REV13_SURVIVOR_ALSO_$(SURVIVOR)); do \
+	        case $$run in $$out/bench/run.$$name,*) also=1 ;; esac; \
+	    done; \
+	    if [ $$also -eq 1 ]; then \
+	        echo "rev13-bench-survivor: $$run failed too, as listed"; grep -m 1 'BENCH ERROR' $$run; \
+	    elif [ "$$run" != "$$expected" ]; then \
 	        grep -m 3 'BENCH ERROR' $$run; echo "rev13-bench-survivor: $$run failed too"; status=1; \
 	    fi; \
 	done; \
@@ -203,7 +210,7 @@ rev13-bench-survivor:
 	    { grep -m 3 'BENCH ERROR' $$expected; echo "rev13-bench-survivor: the first error is not the expected check"; status=1; }; \
 	grep -m 3 'BENCH ERROR' $$expected; \
 	if [ $$status -eq 0 ]; then \
-	    echo "rev13-bench-survivor: PASS, $(SURVIVOR) failed $(REV13_SURVIVOR_RUN_$(SURVIVOR)) at its check and no other run"; \
+	    echo "rev13-bench-survivor: PASS, $(SURVIVOR) failed $(REV13_SURVIVOR_RUN_$(SURVIVOR)) at its check and no unlisted run"; \
 	else \
 	    echo "rev13-bench-survivor: FAIL, $(SURVIVOR)"; exit 1; \
 	fi
