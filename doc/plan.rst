@@ -1423,7 +1423,7 @@ keep its start value until the gate opened. In the chip the term changes
 nothing, because the flops are held in reset.
 
 The term serves the simulator only: in the chip an asynchronous reset clears
-the flops without a clock. It is on 165 of the 281 gates: all 134 of
+the flops without a clock. It is on 166 of the 282 gates: all 135 of
 ``adc_rx``, the 11 of ``calib``, the 10 of ``out_tx``, the 4 of
 ``sequencer``, 4 of the 10 of ``spi_regs`` and 2 of the 4 of
 ``labeler_free``. ``make rev13-reset-term-cost`` synthesizes the copy again
@@ -1451,9 +1451,9 @@ unit:
 ============== ===== ====== ======================================== ==========
 Unit           Gates Flops  Banks                                    Saving
 ============== ===== ====== ======================================== ==========
-``adc_rx``     134   2,771  128 FIFO entries of 21 bits (0.30% of    13.69 mW
-                            link cycles each), row, hold, spill and
-                            read-side state
+``adc_rx``     135   2,777  128 FIFO entries of 21 bits (0.30% of    13.72 mW
+                            link cycles each), row, hold, spill,
+                            waiting row end and read-side state
 ``labeler``    68    1,705  line buffer in 32 pairs of columns,      9.98 mW
                             entry and void slots, map words and
                             write ports, frame, counters
@@ -1470,10 +1470,10 @@ SRAM wrappers  17    736    read capture of each port, loaded one    4.37 mW
                             BIST
 ``spi_regs``   10    164    configuration, control, errors,          1.01 mW
                             reference address and data
-``out_tx``     10    185    four queue entries, pointers, void       0.87 mW
-                            counter
+``out_tx``     10    194    four queue entries, pointers, void       0.93 mW
+                            counter and address
 ``sequencer``  4     93     configuration, step, tail, row           0.56 mW
-All            281   7,438                                           41.5 mW
+All            282   7,453                                           41.6 mW
 ============== ===== ====== ======================================== ==========
 
 Units that idle between steps or frames are gated whole by their banks'
@@ -1486,11 +1486,12 @@ ungated flops that the bank gates leave running.
 The formula is an upper bound, because it counts the whole tree share of
 every stopped flop, while the tree above the gates keeps running. The goal
 of 50 mW asks for 12.7 mW, so even half of the estimate leaves 8 mW of
-margin. The banks left ungated hold 708 flops: the synchronizers and the
-clock block, the port flops, pipeline stages and counters that load in
-nearly every cycle, the ADC write pointer and the calibration queue's
-pointers, which load in about half the cycles of a frame, and single-bit
-state.
+margin. The banks left ungated hold 728 of the 8,181 flops: the
+synchronizers and the clock block with its status level ages, the port
+flops, pipeline stages and counters that load in nearly every cycle, the
+ADC write pointer, the calibration queue's pointers and the output writer's
+room flags and read pointer copy, which load in about half the cycles of a
+frame or more, and single-bit state.
 
 SRAM enables
 ------------

@@ -11,72 +11,69 @@ the core clock at 118 MHz. The 125 MHz grade is revision 1.1 laid out again at
 8.0 ns in the same outline and pad ring ([grade/](grade/README.rst)), the spare
 base is that grade with a fabric of spare cells and decap cells, and revision
 1.2 is a metal-only change of the spare base ([eco/](eco/README.rst)).
-Revision 1.3 is revision 1.2's function with clock gates on 7,438 of its
-8,146 flops, laid out again like the spare base, and draws a third of
-revision 1.2's power. It is the newest revision, and it is not signed off:
-its mutation check misses the bar by one.
+Revision 1.3 is revision 1.2's function with clock gates on 7,453 of its
+flops and three faults of the earlier revisions mended, laid out again like
+the spare base, and draws a third of revision 1.2's power. It is the newest
+revision, and it is not signed off: its mutation check misses the bar by
+one.
 
 ![Routed layout of revision 1.3](runs/routed_rev13.png)
 
 ## Revision 1.3
 
 Revision 1.3 stops the clock of every register bank in the cycles in which
-the bank does not load: 281 gates, each the RTL's `clock_gate` with its
+the bank does not load: 282 gates, each the RTL's `clock_gate` with its
 bank's load enable and its shift group's scan enable, and reads `REVISION`
-0x0103 ([doc/plan.rst](doc/plan.rst), Revision 1.3 clock gating). Its
-measurement, trials and sign-off are in
-[runs/power-rev13.rst](runs/power-rev13.rst). Sign-off run Q3 (commit
-cecf3e0) ended SIGNOFF OPEN: 29 checks passed and only the mutation bar is
-open, on the pending list (see Closed and open). Every project check passed
-on its layout. At the release bars (run Q4, the same layout) every check
-but the mutation bar passed, the record included.
+0x0103 ([doc/plan.rst](doc/plan.rst), Revision 1.3 clock gating). It also
+mends three faults that the released revisions keep
+([doc/integration.rst](doc/integration.rst), Revisions and ECOs): a row end
+that finds the ADC FIFO full now waits for room, so a frame whose last rows
+overflow still ends; the output writer reserves a void row's words and
+writes records beside it, so the frame-end sweep keeps pace at 10 kHz; and
+every `scan_out` level holds three core cycles. The bench holds the chip to
+each mend, and `make rev13-bench-unmended` shows each check failing with its
+mend taken out ([runs/rev13-faults.rst](runs/rev13-faults.rst)).
 
-Revision 1.3's bench (revision 1.2's with `REVISION` 0x0103) now also plays
-a scene of two-row bubbles in its `worst_row` run, which catches mutation
-survivor 2; the workload run is unchanged
-([runs/mutants-rev13.rst](runs/mutants-rev13.rst)). Its mutation check
-rose from 24 to 25 of 30, one short of the 26 asked. The other five
-survivors change no output in functional operation: four are equal by the
-project's equivalence runs (9 given the reset protocol, 10 with `test_mode`
-held low, 19 and 20), and one (5) is a flag that no row end ever reaches,
-by reading the RTL. Sign-off decides none of the five.
+Its latest layout is sign-off run Q7 (commit 7e1c749, `make rev13-signoff
+SIGNOFF_FLAGS=--release`): 29 checks passed, and it failed only the
+mutation bar (25 of 30, where 26 are asked) and the record, whose power and
+exception figures the mends had moved. Run Q8, the same sign-off with
+`--record`, renewed the record and ended SIGNOFF OPEN with only the
+mutation bar open. Every project check passed on the layout,
+and the clock checks now read each corner's own parasitics. The mutation
+check's five survivors change no output in functional operation: four are
+equal by the project's equivalence runs (9 given the reset protocol, 10
+with `test_mode` held low, 19 and 20), and one (5) is a flag that no row end
+ever reaches, by reading the RTL. Sign-off decides none of the five, and Q7
+tried the pending row again with the same result, so revision 1.3 and
+release 1.4 are not signed off. Release 1.3 (below) stays the newest
+signed-off release.
 
-Release 1.4 is not signed off. Its latest release run R9 (commit 6d28c6b,
-[runs/signoff-R9.txt](runs/signoff-R9.txt)) was one `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone with `build/` linked to an empty
-folder, 178 minutes. Release 1.0, revision 1.1, the 125 MHz grade, the
-spare base and revision 1.2 ended **SIGNOFF PASS**; revision 1.3 ended
-**SIGNOFF FAIL** with 30 checks passed, its power goal (20.80 mW) and its
-record among them, and only the mutation bar failed (25 of 30). Every
-project check passed on all six layouts, every final DEF has the checksum
-of R8's, and make ended with exit status 2 for revision 1.3's sign-off
-alone. Release 1.3 (below) stays the newest signed-off release.
-
-| target | specification | revision 1.3 (Q3, R9) | revision 1.2 (R7) |
+| target | specification | revision 1.3 (Q7) | revision 1.2 (R7) |
 | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | OPEN: 29 passed, mutants pending; record written. At release (R9): FAIL, 30 passed, mutants failed | SIGNOFF PASS at release (R7, R8, R9) |
-| functional power, dense workload, 125 MHz | <= 50.0 mW (goal of revision 1.3) | 20.80 mW (about 23.1 mW with the reference memories' reads counted at their access rate) | 62.65 mW |
-| setup, every mode, slow corner, 5% OCV | slack >= 0 at 8.0 ns | +0.449 ns (label map SRAM reads); worst gate enable +1.428 ns | +0.199 ns |
-| hold, every mode, every corner | slack >= 0 | +0.049 ns (fast corner) | +0.047 ns |
-| flow against sign-off | within 0.05 ns | routed stage within 0.011 ns on the ten worst setup and ten worst hold endpoints; all 105,588 hold endpoints pass with the flow's parasitics | timing round within 0.008 ns |
+| sign-off | SIGNOFF PASS | at release (Q7): FAIL, 29 passed, mutants and record failed; record renewed (Q8) | SIGNOFF PASS at release (R7, R8, R9) |
+| functional power, dense workload, 125 MHz | <= 50.0 mW (goal of revision 1.3) | 21.27 mW | 62.65 mW |
+| setup, every mode, slow corner, 5% OCV | slack >= 0 at 8.0 ns | +0.418 ns | +0.199 ns |
+| hold, every mode, every corner | slack >= 0 | +0.045 ns (fast corner) | +0.047 ns |
+| flow against sign-off | within 0.05 ns | routed stage within 0.015 ns on the ten worst setup and ten worst hold endpoints; all 106,068 hold endpoints pass with the flow's parasitics | timing round within 0.008 ns |
 | pins and outline | release 1.0's ports, pins, pin order and outline | frozen check passed | unchanged |
-| frame time, dense 10 kHz workload | <= 11,800 cycles | 4,473 cycles | 4,473 cycles |
-| core_clk insertion and skew, slow | <= 3.5 ns, <= 0.6 ns | 3.053 ns, 0.277 ns; SRAM to capture flops 0.137 ns | 2.951 ns, 0.194 ns; 0.072 ns |
-| clock gates | every bank worth a gate, with its scan enable | 281 bank gates and the out_clk gate, 7,438 flops behind them, 2,353 tree buffers | the out_clk gate, 1,616 tree buffers |
-| utilization | 53% at RTL freeze | 52.53% placed, 53.9% routed, in release 1.0's outline | 54.7%, 55.6% |
-| static IR drop, functional workload | <= 1.6% at its own power | 0.12% (VDD 1.49 mV), VSS 0.11% | 0.41% (VDD 4.86 mV), VSS 0.28% |
-| static IR drop, random-fill shift | <= 2% at 1.25 times its power | 0.32% (shift power 59.25 mW) | 0.42% (65.43 mW) |
-| hold buffers | < 10% of cell area | 2.31% | 1.93% |
+| frame time, dense 10 kHz workload | <= 11,800 cycles | 4,473 cycles; longest sweep of the 10 kHz speckle 5,140 cycles | 4,473 cycles |
+| core_clk insertion and skew, slow | <= 3.5 ns, <= 0.6 ns | 3.319 ns, 0.279 ns at the slow corner's parasitics; SRAM to capture flops 0.151 ns | 2.951 ns, 0.194 ns at nominal parasitics (R7); 0.072 ns |
+| clock slew, every corner and mode | <= 0.25 ns | 0.220 ns slow, 0.140 ns typical, 0.122 ns fast | 0.215 ns at nominal parasitics |
+| clock gates | every bank worth a gate, with its scan enable | 282 bank gates and the out_clk gate, 7,453 flops behind them, 2,678 tree buffers | the out_clk gate, 1,616 tree buffers |
+| utilization | 53% at RTL freeze | 52.6% placed, 54.1% routed, in release 1.0's outline | 54.7%, 55.6% |
+| static IR drop, functional workload | <= 1.6% at its own power | 0.155% (VDD 1.86 mV), VSS 0.148% | 0.41% (VDD 4.86 mV), VSS 0.28% |
+| static IR drop, random-fill shift | <= 2% at 1.25 times its power | 0.34% | 0.42% (65.43 mW) |
+| hold buffers | < 10% of cell area | 2.24% | 1.93% |
 | shift group balance | no group over 30% | 24.8% to 25.2% | 24.1% to 25.9% |
-| scan, capture, BIST and reset on the final netlist | every chain, one capture per group, BIST and reset pass | chains of 2050/2037/2032/2020; all pass | all pass |
-| spare cells and decap | as the spare base | 59 groups, 1,534 cells; 164,855 decap cells | as the spare base |
-| coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.22% lines, 97.42% branches (Q3 and R9); 25 of 30 (R9, missed; pending), 17 of 20 | 99.25%, 97.76%; 28 of 30, 14 of 20 |
+| scan, capture, BIST and reset on the final netlist | every chain, one capture per group, BIST and reset pass | chains of 2063/2057/2030/2024; all pass | all pass |
+| spare cells and decap | as the spare base | 59 groups, 1,534 cells; 164,195 decap cells | as the spare base |
+| coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.24% lines, 97.77% branches; 25 of 30 (missed; pending), 17 of 20 | 99.25%, 97.76%; 28 of 30, 14 of 20 |
 
-Every figure of the revision 1.3 column is run Q3's at commit cecf3e0, or
-the project's checks on the same layout, except the mutants figure, which
-is release run R9's at commit 6d28c6b. R8 (commit 8a3d498) and R9 rebuilt
-that layout with the same final DEF and gave the same figures otherwise.
-The revision 1.2 column is run R7's, which R8 and R9 repeated.
+Every figure of the revision 1.3 column is run Q7's at commit 7e1c749, or
+the project's checks on the same layout. The revision 1.2 column is run
+R7's, which R8 and R9 repeated; its clock figures were read at the nominal
+extraction, before the clock checks read each corner's own.
 
 ## Release 1.3
 
@@ -139,13 +136,32 @@ Closed:
 - The hold-buffer check counts the cells that hold repair named and reports
   the spare cells apart; the spare base's 1.93% never included the spare
   delay cells.
+- Revision 1.3's three faults: the row end lost with a full ADC FIFO, the
+  sweep that fell behind at 10 kHz, and `scan_out` levels shorter than three
+  cycles (commit 3fec764, run Q7; [runs/rev13-faults.rst](runs/rev13-faults.rst)).
+- The clock tree and clock slew checks, the hand-off views and the
+  worst-path report read each corner's own parasitics (commit ac1a00c). At
+  the slow corner, on layouts rebuilt with the released final DEFs, release
+  1.0 has 2.836 ns insertion and 0.160 ns skew, the 125 MHz grade 2.761 ns
+  and 0.137 ns, and the spare base 3.063 ns and 0.215 ns.
 
 Open:
 
 - Release 1.4: its release runs R8 (commit 8a3d498) and R9 (commit
   6d28c6b) signed off five of the six layouts and failed revision 1.3 on
-  its mutation bar alone, so release 1.4 and revision 1.3 are not signed
-  off.
+  its mutation bar alone, and revision 1.3's new layout (Q7) fails the same
+  bar, so release 1.4 and revision 1.3 are not signed off.
+- The released revisions (release 1.0, revision 1.1, the 125 MHz grade, the
+  spare base and revision 1.2) keep the three faults that revision 1.3
+  mends; the integration notes give the workarounds.
+- A link soft reset after the last row-end event of the last frame clears
+  the row ends still in the ADC FIFO, and that frame then never ends while
+  `STATUS[5]` reads 1. It was seen in a trial on revision 1.3 and is not
+  mended.
+- Revision 1.3's slow-corner clock insertion is 3.319 ns at the slow
+  corner's own parasitics, 0.181 ns under the 3.5 ns limit. Revision 1.1's
+  and revision 1.2's clock figures in the tables were read at the nominal
+  extraction and were not measured again.
 - Revision 1.3's mutation check catches 25 of 30, where 26 are asked, and
   stands in `signoff/pending` as a 'tool:' row, so revision 1.3 cannot pass
   at the release bars ([runs/mutants-rev13.rst](runs/mutants-rev13.rst)).
@@ -166,12 +182,12 @@ Open:
   (its change on release 1.0's RTL passes all twelve locked runs); the
   locked bench is not changed.
 - Every gate enable of `adc_rx`, `calib`, `out_tx` and `sequencer`, and
-  some of `spi_regs` and `labeler_free` (165 of 281), ORs in its domain's
+  some of `spi_regs` and `labeler_free` (166 of 282), ORs in its domain's
   reset for the two-state simulator: 287 cells and 2,461 um2 by
   `make rev13-reset-term-cost`, about 0.01 mW on the workload by estimate,
   and the gated banks clock through reset. It is a candidate for the next
   revision of the RTL ([doc/plan.rst](doc/plan.rst), Banks).
-- Revision 1.3's placed utilization is 52.53%, 0.03 points above the
+- Revision 1.3's placed utilization is 52.6%, 0.1 points above the
   check's floor, because its gates removed cells from a netlist that keeps
   release 1.0's outline, kept for pin-for-pin compatibility. At 53% the
   core would be about 2,171 um square, 9.5 um less on each side.
@@ -240,6 +256,7 @@ platform from `$FLOW_HOME` (`/opt/orfs/flow`).
 | `make release-hold-compare`, `make eco-hold-compare`, `make grade-hold-compare` | hold of every endpoint at the drawn width beside sign-off's (also `spares-`, `rev12-`, `rev13-hold-compare`) |
 | `make rev13-mutant-proofs` | equivalence runs for revision 1.3's mutation survivors |
 | `make rev13-bench-survivors` | revision 1.3's bench on copies with a mutation survivor applied, each of which must fail its run |
+| `make rev13-bench-unmended` | revision 1.3's bench on copies with one mend taken out, each of which must fail the run that holds the chip to it |
 | `make rev13-reset-term-cost` | synthesis of revision 1.3 without the reset term of its gate enables, beside its own |
 
 The test command, which `.ci/run` calls, is `make ci`. `build/` can be a link
