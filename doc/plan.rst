@@ -1428,13 +1428,14 @@ the flops without a clock. It is on 166 of the 282 gates: all 135 of
 ``sequencer``, 4 of the 10 of ``spi_regs`` and 2 of the 4 of
 ``labeler_free``. ``make rev13-reset-term-cost`` synthesizes the copy again
 without it (``eco/rev13_reset_term_study.patch``, used by no layout) beside
-the copy's own synthesis. At commit 6d28c6b the term costs 287 cells (212
-logic cells and 75 buffers) and 2,461 um2, 0.40% of the 611,538 um2 of
-standard cells. After the reset it is constant, so on the workload its cells
-switch only with the enables that they pass on; at the average of the
-logic cells in sign-off's instance power of revision 1.3 (0.667 mW over
-19,883 cells, ``make rev13-power-units`` in release run R9) that is about
-0.01 mW of the 20.80 mW, an estimate and not a measurement. While a domain's reset is low
+the copy's own synthesis. On the RTL of commit 3fec764 the term costs 111
+standard cells and 991 um2, 0.16% of the 615,514 um2 of standard cells
+(233 more buffers and 122 fewer logic cells than without it). After the
+reset it is constant, so on the workload its cells switch only with the
+enables that they pass on; at the average of the logic cells without a
+unit name in sign-off's instance power of revision 1.3 (0.651 mW over
+19,981 cells, ``make rev13-power-units`` in run Q7) that is about 0.004 mW
+of the 21.27 mW, an estimate and not a measurement. While a domain's reset is low
 the gated banks are clocked in every cycle, as ungated flops would be. The
 term is kept for this release, because removing it would change the RTL,
 the mutation draw and the layout; it is a candidate for the next revision of

@@ -21,11 +21,14 @@ File                              Content
 ``rev12.mk``                      revision 1.2's copy, synthesis and bench
 ``rev12_selftest.mk``             the selftest of revision 1.2's bench
 ``rev13_rtl.patch``               revision 1.3: clock gates on the register banks,
-                                  reference memory read enables and ``REVISION``
-                                  0x0103
+                                  reference memory read enables, ``REVISION``
+                                  0x0103 and the mends of three faults (ADC FIFO
+                                  row ends, sweep pace, ``scan_out`` levels)
 ``rev13_bench.patch``             revision 1.3: the bench expects ``REVISION``
-                                  0x0103, and its ``worst_row`` run also plays the
-                                  ``row_pairs`` scene; the workload run is
+                                  0x0103, its ``worst_row`` run also plays the
+                                  ``row_pairs`` scene, and its ``overflow``,
+                                  ``merge_free``, ``row_errors`` and ``bist`` runs
+                                  hold the chip to the mends; the workload run is
                                   unchanged
 ``rev13_reset_term_study.patch``  revision 1.3 without the reset term of its gate
                                   enables, synthesized only to measure that term's
@@ -97,7 +100,8 @@ patches and its own) is synthesized and laid out anew with the spare base's
 settings in release 1.0's outline, pins and pad order. Its sign-off
 configuration is ``signoff/wmsp_125_rev13.toml``, the plan is in the design
 plan, section *Revision 1.3 clock gating*, and the runs are in
-``runs/power-rev13.rst``.
+``runs/power-rev13.rst``, ``runs/mutants-rev13.rst`` and
+``runs/rev13-faults.rst``.
 
 ==============================  ================================================================
 Target                          What it does
@@ -109,6 +113,8 @@ Target                          What it does
                                 power by unit and the survivor runs below
 ``make rev13-bench-survivors``  the bench on copies with a mutation survivor applied
                                 (``tests/mutants/rev13``), each of which must fail its run
+``make rev13-bench-unmended``   the bench on copies with one mend taken out
+                                (``tests/unmended/rev13``), each of which must fail its run
 ``make rev13-reset-term-cost``  synthesis of the copy without the reset term of its gate
                                 enables, beside the copy's own
 ==============================  ================================================================

@@ -14,7 +14,7 @@ uses this patch.
          .test_en (test_en),
          .gclk    (convert_clk)
      );
-@@ -367,7 +367,7 @@
+@@ -403,7 +403,7 @@
      // Take the strobe's row number
      clock_gate u_row_number_gate (
          .clk     (link_clk),
@@ -23,7 +23,7 @@ uses this patch.
          .test_en (test_en),
          .gclk    (row_number_clk)
      );
-@@ -383,7 +383,7 @@
+@@ -419,7 +419,7 @@
      // Hold the last entry of a full row
      clock_gate u_hold_entry_gate (
          .clk     (link_clk),
@@ -32,7 +32,7 @@ uses this patch.
          .test_en (test_en),
          .gclk    (hold_entry_clk)
      );
-@@ -399,7 +399,7 @@
+@@ -435,7 +435,7 @@
      // Spill entry
      clock_gate u_spill_entry_gate (
          .clk     (link_clk),
@@ -41,7 +41,16 @@ uses this patch.
          .test_en (test_en),
          .gclk    (spill_entry_clk)
      );
-@@ -430,7 +430,7 @@
+@@ -451,7 +451,7 @@
+     // Row number of the waiting close
+     clock_gate u_close_waiting_gate (
+         .clk     (link_clk),
+-        .en      (!link_rst_n || (close_waiting_load && !link_clear)),
++        .en      (close_waiting_load && !link_clear),
+         .test_en (test_en),
+         .gclk    (close_waiting_clk)
+     );
+@@ -482,7 +482,7 @@
  
          clock_gate u_fifo_entry_gate (
              .clk     (link_clk),
@@ -50,7 +59,7 @@ uses this patch.
              .test_en (test_en),
              .gclk    (fifo_entry_clk)
          );
-@@ -552,7 +552,7 @@
+@@ -604,7 +604,7 @@
      // superset of pop, because pop waits on the head entry's row compare.
      clock_gate u_align_gate (
          .clk     (core_clk),
@@ -59,7 +68,7 @@ uses this patch.
          .test_en (test_en),
          .gclk    (align_clk)
      );
-@@ -596,7 +596,7 @@
+@@ -648,7 +648,7 @@
      // Step the expected row
      clock_gate u_out_row_gate (
          .clk     (core_clk),
@@ -128,7 +137,7 @@ uses this patch.
      );
 --- a/rtl/out_tx.sv
 +++ b/rtl/out_tx.sv
-@@ -118,7 +118,7 @@
+@@ -176,7 +176,7 @@
      // Count the words of the open void row
      clock_gate u_void_gate (
          .clk     (core_clk),
@@ -137,25 +146,25 @@ uses this patch.
          .test_en (test_en),
          .gclk    (void_clk)
      );
-@@ -180,7 +180,7 @@
-     // Count the accepted words
+@@ -242,7 +242,7 @@
+     // Allocate slots for each record word and each row packet
      clock_gate u_accept_gate (
          .clk     (core_clk),
--        .en      (!core_rst_n || writer_clear || keep_vf || keep_rec),
-+        .en      (writer_clear || keep_vf || keep_rec),
+-        .en      (!core_rst_n || writer_clear || keep_row || keep_rec),
++        .en      (writer_clear || keep_row || keep_rec),
          .test_en (test_en),
          .gclk    (accept_clk)
      );
-@@ -205,7 +205,7 @@
-     // Publish the write pointer once the word is in the macro
+@@ -275,7 +275,7 @@
+ 
      clock_gate u_write_pointer_gate (
          .clk     (core_clk),
--        .en      (!core_rst_n || writer_clear || stage_valid),
-+        .en      (writer_clear || stage_valid),
+-        .en      (!core_rst_n || writer_clear || publish),
++        .en      (writer_clear || publish),
          .test_en (test_en),
          .gclk    (write_pointer_clk)
      );
-@@ -314,7 +314,7 @@
+@@ -385,7 +385,7 @@
      // Step the read pointer with each read
      clock_gate u_read_pointer_gate (
          .clk     (link_clk),
@@ -164,7 +173,7 @@ uses this patch.
          .test_en (test_en),
          .gclk    (read_pointer_clk)
      );
-@@ -371,7 +371,7 @@
+@@ -442,7 +442,7 @@
  
          clock_gate u_queue_entry_gate (
              .clk     (link_clk),
@@ -173,7 +182,7 @@ uses this patch.
              .test_en (test_en),
              .gclk    (queue_entry_clk)
          );
-@@ -388,7 +388,7 @@
+@@ -459,7 +459,7 @@
      // Count down the NULL run after a reset or clear
      clock_gate u_nulls_gate (
          .clk     (link_clk),
@@ -182,7 +191,7 @@ uses this patch.
          .test_en (test_en),
          .gclk    (nulls_clk)
      );
-@@ -406,7 +406,7 @@
+@@ -477,7 +477,7 @@
      // Step through the words of the head entry
      clock_gate u_queue_head_gate (
          .clk     (link_clk),
@@ -231,7 +240,7 @@ uses this patch.
      );
 --- a/rtl/spi_regs.sv
 +++ b/rtl/spi_regs.sv
-@@ -375,7 +375,7 @@
+@@ -379,7 +379,7 @@
      // it never falls and only a clock edge in reset loads these values.
      clock_gate u_cfg_thresh_gate (
          .clk     (clk),
@@ -240,7 +249,7 @@ uses this patch.
          .test_en (test_en),
          .gclk    (cfg_thresh_clk)
      );
-@@ -390,7 +390,7 @@
+@@ -394,7 +394,7 @@
  
      clock_gate u_cfg_step_period_gate (
          .clk     (clk),
@@ -249,7 +258,7 @@ uses this patch.
          .test_en (test_en),
          .gclk    (cfg_step_period_clk)
      );
-@@ -405,7 +405,7 @@
+@@ -409,7 +409,7 @@
  
      clock_gate u_cfg_frame_period_gate (
          .clk     (clk),
@@ -258,7 +267,7 @@ uses this patch.
          .test_en (test_en),
          .gclk    (cfg_frame_period_clk)
      );
-@@ -420,7 +420,7 @@
+@@ -424,7 +424,7 @@
  
      clock_gate u_cfg_settle_gate (
          .clk     (clk),

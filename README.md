@@ -183,8 +183,9 @@ Open:
   locked bench is not changed.
 - Every gate enable of `adc_rx`, `calib`, `out_tx` and `sequencer`, and
   some of `spi_regs` and `labeler_free` (166 of 282), ORs in its domain's
-  reset for the two-state simulator: 287 cells and 2,461 um2 by
-  `make rev13-reset-term-cost`, about 0.01 mW on the workload by estimate,
+  reset for the two-state simulator: 111 cells and 991 um2 by
+  `make rev13-reset-term-cost` on the mended RTL, about 0.004 mW on the
+  workload by estimate,
   and the gated banks clock through reset. It is a candidate for the next
   revision of the RTL ([doc/plan.rst](doc/plan.rst), Banks).
 - Revision 1.3's placed utilization is 52.6%, 0.1 points above the
