@@ -51,6 +51,7 @@ Q6   6d28c6b  1     sign-off  --       --       --       --       --    --      
 R9   6d28c6b  1     release   +0.449   0.000    +0.049   --       0     0.809 mm2, 52.5%       mutants-rev13.rst, five SIGNOFF PASS, revision 1.3 failed mutants at 25 of 30
 Q7   7e1c749  1     sign-off  +0.418   0.000    +0.045   --       0     0.812 mm2, 52.6%       rev13-faults.rst, mended revision 1.3 at the release bars, mutants 25 of 30 and record failed
 Q8   7e1c749  1     sign-off  +0.418   0.000    +0.045   --       0     0.812 mm2, 52.6%       rev13-faults.rst, Q7's layout with --record, record renewed
+R10  8ee2d40  1     release   +0.418   0.000    +0.045   --       0     0.812 mm2, 52.6%       rev13-faults.rst, five SIGNOFF PASS, revision 1.3 failed mutants at 25 of 30
 ==== ======== ===== ========= ======== ======== ======== ======== ===== ===================== ==============================
 
 Commands of a placement run, from the project's root (build/ is a link to a

@@ -149,9 +149,11 @@ release 1.0   0.218 ns ``u_pad_spi_sclk/p2c``     0.146 ns ``clkbuf_3_0_0__00781
 spare base    0.225 ns ``clkbuf_3_0_0__00781_/A`` 0.178 ns ``clkbuf_3_0_0__00781_/A`` 0.146 ns ``clkbuf_3_0_0__00781_/A``
 ============= =================================== =================================== ===================================
 
-Revision 1.3's figures are under its sign-off below. Revision 1.1 and
-revision 1.2 were not rebuilt this session, because their ECO rounds read
-the sign-off parasitics of release 1.0 and the spare base.
+Release run R10 (commit 8ee2d40, below) measured every layout again with
+the same figures, and added revision 1.1 (2.836 ns, 0.160 ns, 0.116 ns, the
+same tree as release 1.0) and revision 1.2 (3.070 ns, 0.221 ns, 0.076 ns;
+worst clock pins 0.225, 0.178 and 0.146 ns at ``clkbuf_3_0_0__00781_/A``).
+Revision 1.3's figures are under its sign-off below.
 
 New layout and sign-off
 -----------------------
@@ -217,6 +219,22 @@ revision 1.3's insertion 0.181 ns under the 3.5 ns limit.
 also fails the ``merge_free`` run, at a BUBBLE record's ``xmax`` word of
 the speckle scene. The target lists that run as also failing, and it then
 passed.
+
+Release run R10
+---------------
+
+Release run R10 was one ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of commit 8ee2d40 with ``build/`` linked to an empty folder, 186
+minutes (excerpt in ``runs/signoff-R10.txt``). Release 1.0, revision 1.1,
+the 125 MHz grade, the spare base and revision 1.2 ended SIGNOFF PASS.
+Revision 1.3 ended
+``SIGNOFF FAIL wmsp_125_rev13 (not signed off): 30 passed; failed: mutants``,
+with the record renewed by Q8 passing. Every project check passed on all
+six layouts, the survivor and unmended bench checks among them. The final
+DEFs have the sha256 of the earlier builds: release 1.0 ``511b2b7b``,
+revision 1.1 ``acb312cf``, the grade ``5ffe3c1d``, the spare base
+``abcd47ee``, revision 1.2 ``856f34d7`` and revision 1.3 ``2e661bdd``
+(Q7's), and the IR maps that make wrote equal the committed ones.
 
 Not done
 --------

@@ -49,17 +49,29 @@ tried the pending row again with the same result, so revision 1.3 and
 release 1.4 are not signed off. Release 1.3 (below) stays the newest
 signed-off release.
 
+Release run R10 (commit 8ee2d40, [runs/signoff-R10.txt](runs/signoff-R10.txt))
+was one `make signoff SIGNOFF_FLAGS=--release` in a clean clone with `build/`
+linked to an empty folder, 186 minutes. Release 1.0, revision 1.1, the
+125 MHz grade, the spare base and revision 1.2 ended **SIGNOFF PASS**, and
+revision 1.3 ended **SIGNOFF FAIL** with 30 checks passed, its record among
+them, and only the mutation bar failed (25 of 30). Every project check
+passed on all six layouts, with the clock checks at each corner's own
+parasitics, every final DEF has the checksum of the earlier builds
+(revision 1.3's that of Q7, `2e661bdd`), and the IR maps came out
+byte-identical. Make ended with exit status 2 for revision 1.3's sign-off
+alone.
+
 | target | specification | revision 1.3 (Q7) | revision 1.2 (R7) |
 | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | at release (Q7): FAIL, 29 passed, mutants and record failed; record renewed (Q8) | SIGNOFF PASS at release (R7, R8, R9) |
+| sign-off | SIGNOFF PASS | at release (Q7): FAIL, 29 passed, mutants and record failed; record renewed (Q8); at release (R10): FAIL, 30 passed, mutants failed | SIGNOFF PASS at release (R7, R8, R9, R10) |
 | functional power, dense workload, 125 MHz | <= 50.0 mW (goal of revision 1.3) | 21.27 mW | 62.65 mW |
 | setup, every mode, slow corner, 5% OCV | slack >= 0 at 8.0 ns | +0.418 ns | +0.199 ns |
 | hold, every mode, every corner | slack >= 0 | +0.045 ns (fast corner) | +0.047 ns |
 | flow against sign-off | within 0.05 ns | routed stage within 0.015 ns on the ten worst setup and ten worst hold endpoints; all 106,068 hold endpoints pass with the flow's parasitics | timing round within 0.008 ns |
 | pins and outline | release 1.0's ports, pins, pin order and outline | frozen check passed | unchanged |
 | frame time, dense 10 kHz workload | <= 11,800 cycles | 4,473 cycles; longest sweep of the 10 kHz speckle 5,140 cycles | 4,473 cycles |
-| core_clk insertion and skew, slow | <= 3.5 ns, <= 0.6 ns | 3.319 ns, 0.279 ns at the slow corner's parasitics; SRAM to capture flops 0.151 ns | 2.951 ns, 0.194 ns at nominal parasitics (R7); 0.072 ns |
-| clock slew, every corner and mode | <= 0.25 ns | 0.220 ns slow, 0.140 ns typical, 0.122 ns fast | 0.215 ns at nominal parasitics |
+| core_clk insertion and skew, slow | <= 3.5 ns, <= 0.6 ns | 3.319 ns, 0.279 ns at the slow corner's parasitics; SRAM to capture flops 0.151 ns | 3.070 ns, 0.221 ns (R10); 0.076 ns |
+| clock slew, every corner and mode | <= 0.25 ns | 0.220 ns slow, 0.140 ns typical, 0.122 ns fast | 0.225 ns slow, 0.178 ns typical, 0.146 ns fast (R10) |
 | clock gates | every bank worth a gate, with its scan enable | 282 bank gates and the out_clk gate, 7,453 flops behind them, 2,678 tree buffers | the out_clk gate, 1,616 tree buffers |
 | utilization | 53% at RTL freeze | 52.6% placed, 54.1% routed, in release 1.0's outline | 54.7%, 55.6% |
 | static IR drop, functional workload | <= 1.6% at its own power | 0.155% (VDD 1.86 mV), VSS 0.148% | 0.41% (VDD 4.86 mV), VSS 0.28% |
@@ -71,9 +83,10 @@ signed-off release.
 | coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.24% lines, 97.77% branches; 25 of 30 (missed; pending), 17 of 20 | 99.25%, 97.76%; 28 of 30, 14 of 20 |
 
 Every figure of the revision 1.3 column is run Q7's at commit 7e1c749, or
-the project's checks on the same layout. The revision 1.2 column is run
-R7's, which R8 and R9 repeated; its clock figures were read at the nominal
-extraction, before the clock checks read each corner's own.
+the project's checks on the same layout; R10 rebuilt that layout with the
+same final DEF and gave the same figures. The revision 1.2 column is run
+R7's, which R8, R9 and R10 repeated, except its clock figures, which are
+R10's at each corner's own parasitics.
 
 ## Release 1.3
 
@@ -101,7 +114,7 @@ rev12.rst), and the earlier releases' targets in
 | spare cells | groups within a few hundred um of every unit, 1 to 2% of the cell area | 54 of 59 groups whole, 10 spares used | 59 groups, 1,534 cells, 17,984 um2 (1.9%); every cell within 366 um of a group |
 | decap cells | where the Metal1 rule holds | as the spare base | 158,222 cells, 1,951,189 um2 in the final layout; DRC clean |
 | utilization | 53% at RTL freeze | 54.7% placed, 55.6% routed | 54.7%, 55.6% |
-| core_clk insertion and skew, slow | <= 3.5 ns, <= 0.6 ns | 2.951 ns, 0.194 ns; SRAM to capture flops 0.072 ns | 2.945 ns, 0.188 ns; 0.072 ns |
+| core_clk insertion and skew, slow | <= 3.5 ns, <= 0.6 ns | 3.070 ns, 0.221 ns; SRAM to capture flops 0.076 ns (R10) | 3.063 ns, 0.215 ns; 0.076 ns (R10) |
 | functional power at 125 MHz | reported | 62.65 mW | 62.64 mW |
 | static IR drop, functional workload | <= 1.6% at its own power | 0.41% (VDD 4.86 mV), VSS 0.28% | 0.40% (VDD 4.86 mV), VSS 0.28% |
 | static IR drop, random-fill shift | <= 2% at 1.25 times its power | 0.42% | 0.42% |
@@ -111,7 +124,10 @@ rev12.rst), and the earlier releases' targets in
 | coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.25% lines, 97.76% branches; 28 of 30, 14 of 20 | 99.25%, 97.64%; 28 of 30, 14 of 20 |
 
 Every figure in the table is run R7's at commit e9cd957, from the same
-layouts as sign-off's. R7 rebuilt the final DEFs of release 1.0, the grade,
+layouts as sign-off's, except the clock tree figures, which release run
+R10 measured on the same final DEFs at the slow corner's own parasitics
+(R7 read them at the nominal extraction: 2.951 ns and 0.194 ns, 2.945 ns
+and 0.188 ns). R7 rebuilt the final DEFs of release 1.0, the grade,
 the spare base and revision 1.2 with the checksums of the earlier runs, and
 its figures equal R5's.
 
@@ -140,17 +156,19 @@ Closed:
   sweep that fell behind at 10 kHz, and `scan_out` levels shorter than three
   cycles (commit 3fec764, run Q7; [runs/rev13-faults.rst](runs/rev13-faults.rst)).
 - The clock tree and clock slew checks, the hand-off views and the
-  worst-path report read each corner's own parasitics (commit ac1a00c). At
-  the slow corner, on layouts rebuilt with the released final DEFs, release
-  1.0 has 2.836 ns insertion and 0.160 ns skew, the 125 MHz grade 2.761 ns
-  and 0.137 ns, and the spare base 3.063 ns and 0.215 ns.
+  worst-path report read each corner's own parasitics (commit ac1a00c). In
+  release run R10, at the slow corner, release 1.0 and revision 1.1 have
+  2.836 ns insertion and 0.160 ns skew, the 125 MHz grade 2.761 ns and
+  0.137 ns, the spare base 3.063 ns and 0.215 ns, revision 1.2 3.070 ns and
+  0.221 ns, and revision 1.3 3.319 ns and 0.279 ns, all within the limits.
 
 Open:
 
 - Release 1.4: its release runs R8 (commit 8a3d498) and R9 (commit
   6d28c6b) signed off five of the six layouts and failed revision 1.3 on
-  its mutation bar alone, and revision 1.3's new layout (Q7) fails the same
-  bar, so release 1.4 and revision 1.3 are not signed off.
+  its mutation bar alone, and revision 1.3's new layout fails the same bar
+  in Q7 and in release run R10 (commit 8ee2d40), so release 1.4 and
+  revision 1.3 are not signed off.
 - The released revisions (release 1.0, revision 1.1, the 125 MHz grade, the
   spare base and revision 1.2) keep the three faults that revision 1.3
   mends; the integration notes give the workarounds.
@@ -159,9 +177,7 @@ Open:
   `STATUS[5]` reads 1. It was seen in a trial on revision 1.3 and is not
   mended.
 - Revision 1.3's slow-corner clock insertion is 3.319 ns at the slow
-  corner's own parasitics, 0.181 ns under the 3.5 ns limit. Revision 1.1's
-  and revision 1.2's clock figures in the tables were read at the nominal
-  extraction and were not measured again.
+  corner's own parasitics, 0.181 ns under the 3.5 ns limit.
 - Revision 1.3's mutation check catches 25 of 30, where 26 are asked, and
   stands in `signoff/pending` as a 'tool:' row, so revision 1.3 cannot pass
   at the release bars ([runs/mutants-rev13.rst](runs/mutants-rev13.rst)).
