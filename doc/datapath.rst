@@ -89,10 +89,13 @@ Overflow
 
 When the FIFO is full, an entry waits in a one-entry spill register. The
 spill also takes the second entry when a strobe closes a row in the same
-cycle as a sample completes an entry. An entry that finds both full is
+cycle as a sample completes an entry. A sample entry that finds both full is
 dropped, ``adc_overflow`` pulses once for that row, and the rest of the row
 is dropped. The core side pads the row from the first lost entry on and
-flags it short.
+flags it short. A row end that finds both full keeps its row number in a
+register and is written, before any later sample, as soon as there is room.
+A newer row end replaces a waiting one, and the core side pads every row up
+to the row number that it sees.
 
 Status
 ------
@@ -152,11 +155,14 @@ row and frame word, and the first void word, so a row packet takes 32 entries
 and the writer never stalls the labeler to insert its header. Record packets
 from ``rec_word`` are stored as they arrive, header first.
 
-The writer takes whole packets. A void row, once started, is finished before
-a record packet can start, and the reverse. When both are waiting, the void
-row goes first. ``vf_ready`` and ``rec_ready`` fall when 256 entries are in
-the FIFO, so the FIFO never overflows. The labeler must not wait for the
-record stream while it holds a row open.
+The first void word of a row reserves the row's 32 entries, and its later
+words fill them. Record words taken while the row is open are written after
+the reserved entries, and the write pointer is published only up to the
+first entry still unwritten, so neither packet is split in the FIFO. A row
+starts only between records and only with 32 entries free, and a record word
+is taken only while 33 entries stay free after it. The FIFO therefore never
+overflows, and a sweep held back by the link never keeps a row start
+waiting. When both wait in one cycle, the void word is taken.
 
 Link side
 ---------

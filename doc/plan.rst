@@ -1365,14 +1365,15 @@ only.
 Revision 1.3 clock gating
 =========================
 
-Revision 1.3 has revision 1.2's function, reads ``REVISION`` 0x0103 and is a
-new layout with new masks. It recovers power by stopping the clock of every
-register bank in the cycles in which the bank does not load. Sign-off puts
-revision 1.2 at 62.65 mW on the dense 10 kHz workload at 125 MHz (run R7),
-and revision 1.3 must reach 50 mW, a fifth less, with every other target of
-the grade held (``signoff/wmsp_125_rev13.limits.toml``). The RTL and bench
-changes are patches in ``eco/`` applied on top of revision 1.2's, in
-``build/r13/src``.
+Revision 1.3 has revision 1.2's registers, and its function apart from the
+mends that *Integration notes*, Revisions and ECOs, lists. It reads
+``REVISION`` 0x0103 and is a new layout with new masks. It recovers power by
+stopping the clock of every register bank in the cycles in which the bank does
+not load. Sign-off puts revision 1.2 at 62.65 mW on the dense 10 kHz workload
+at 125 MHz (run R7), and revision 1.3 must reach 50 mW, a fifth less, with
+every other target of the grade held (``signoff/wmsp_125_rev13.limits.toml``).
+The RTL and bench changes are patches in ``eco/`` applied on top of revision
+1.2's, in ``build/r13/src``.
 
 Where the power goes
 --------------------

@@ -11,9 +11,9 @@ the core clock at 118 MHz. The 125 MHz grade is revision 1.1 laid out again at
 8.0 ns in the same outline and pad ring ([grade/](grade/README.rst)), the spare
 base is that grade with a fabric of spare cells and decap cells, and revision
 1.2 is a metal-only change of the spare base ([eco/](eco/README.rst)).
-Revision 1.3 is revision 1.2's function with clock gates on 7,453 of its
-flops and three faults of the earlier revisions mended, laid out again like
-the spare base, and draws a third of revision 1.2's power. It is the newest
+Revision 1.3 keeps revision 1.2's registers, puts clock gates on 7,453 of
+its flops and mends three faults of the earlier revisions. It is laid out
+again like the spare base and draws a third of revision 1.2's power. It is the newest
 revision, and it is not signed off: its mutation check misses the bar by
 one.
 
