@@ -80,9 +80,17 @@ Core side
 The core side passes entries to ``calib`` through a register with a
 valid and ready handshake. It counts the columns itself and expects rows in
 sequence. When the row number at the FIFO head differs from the expected
-row, it pads the expected row to its end with zero samples. Rows lost in a
-FIFO clear or an overflow therefore come out as padded rows, and every later
-row keeps its number.
+row, it pads the expected row to its end with zero samples. Rows lost in an
+overflow therefore come out as padded rows, and every later row keeps its
+number.
+
+The core side also counts the rows that the sequencer has started. A FIFO
+clear empties the FIFO, and the core side then pads every row started
+before the clear to its end without waiting for a later entry, so the last
+frame before a stop ends after a link soft reset too. A strobe that comes
+while the clear lasts reaches the link side when the clear ends. Its row
+then loses only the samples that arrived earlier, and is padded and flagged
+short.
 
 Overflow
 --------
@@ -190,7 +198,9 @@ A FIFO clear empties both sides. With the pipeline kept (a link soft reset),
 the writer drops the void words of a row packet cut by the clear until the
 next row start, and the words of a cut record packet up to ``rec_last``, so
 every packet after the NULL run is whole. With a pipeline clear the sources
-restart and nothing is dropped.
+restart and nothing is dropped. While the clear lasts the writer takes no
+word and raises no ``out_stall``, and it counts all 256 entries as free from
+the first cycle after it.
 
 ``out_idle`` is 1 when the writer holds no open packet, every entry has been
 read, and the link side has had no read in flight for two synchronized

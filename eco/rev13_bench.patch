@@ -1,5 +1,63 @@
-Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays the row_pairs scene, whose records check xmax where a single run sets it; merge_free also plays ten frames of 45% speckle at 10 kHz with back-to-back samples and reports each sweep; row_errors also races ERRORS clears against the row-short flag and writes CTRL = 0x0003 while idle, under the scan_out hold check; overflow also overflows the ADC FIFO in the last rows of the last frame; bist checks the test's length at scan_out[1]
+Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays the row_pairs scene, whose records check xmax where a single run sets it; merge_free also plays ten frames of 45% speckle at 10 kHz with back-to-back samples and reports each sweep; row_errors also races ERRORS clears against the row-short flag and writes CTRL = 0x0003 while idle, under the scan_out hold check; overflow also overflows the ADC FIFO in the last rows of the last frame, and plays a link soft reset after the last frame's row end with the port held; resets plays five link soft resets through a row's transfer and checks that ERRORS[4] stays clear after them and after the core soft reset; bist checks the test's length at scan_out[1]
 
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -121,10 +121,11 @@
+                  last row finished after the sequencer stops), then a 65th sample in one row
+                  (row long flagged)
+ ``resets``       ``rst_n``, core soft reset and link soft reset each in mid-traffic, with an SPI       6.1 s
+-                 access right after each and samples sent in the first link cycle after
+-                 ``rst_n``, a core soft reset of a quiet chip with exactly 34 NULL words, the
+-                 test-mode episode (see below), and SPI frames cut by ``spi_cs_n`` after 1
+-                 to 31 edges during a frame
++                 access right after each and samples sent in the first link cycle after ``rst_n``,
++                 ``ERRORS[4]`` clear after the core soft reset and after five link soft resets at
++                 points moving through a row (see below), a core soft reset of a quiet chip with
++                 exactly 34 NULL words, the test-mode episode (see below), and SPI frames cut by
++                 ``spi_cs_n`` after 1 to 31 edges during a frame
+ ``reset_sweep``  register map, 40 ns ``rst_n`` after random traffic, then swept over six               5.9 s
+                  consecutive core cycles after an SPI write, soft resets alone and together swept
+                  over six core cycles after a convert strobe, ``rst_n`` on top of a soft reset,
+@@ -138,9 +139,10 @@
+                  ``STEP_PERIOD``, ``SETTLE`` and ``FRAME_PERIOD`` written during frame 1 and
+                  checked from frame 2 on, and BIST requested while the port holds the last words
+                  of the stream (refused)
+-``overflow``     worst row at a 100-cycle step with a 40 us pause that fills the output FIFO: ADC      2.1 s
+-                 FIFO overflow flagged in FRAME_END and ``ERRORS``, every row packet still sent,
+-                 no output FIFO overflow
++``overflow``     worst row at a 100-cycle step with a 40 us pause that fills the output FIFO: ADC FIFO 2.1 s
++                 overflow flagged in FRAME_END and ``ERRORS``, every row packet still sent, no output
++                 FIFO overflow, then the last rows of the last frame lost in the ADC FIFO under a held
++                 port, once alone and once cleared by a link soft reset (see below)
+ ================ ===================================================================================== ======
+ 
+ After a reset in mid-traffic the output cannot be predicted word for word, so
+@@ -149,6 +151,25 @@
+ fail would be listed with its reason in ``signoff/pending``, the project's
+ one list of open items. No run is listed.
+ 
++The link soft resets of the ``resets`` run keep ``seq_run`` set and
++``out_pause`` low. They fall in frames 0, 2, 4, 6 and 8 of the ``slug`` scene
++at a 100-cycle step, 10 to 90 core cycles after the strobe of row 30, so that
++they meet the row at its start, in mid-row and after its last sample, and a
++full frame follows each. ``ERRORS[4]`` must stay 0 throughout, because a FIFO
++clear leaves every word free and no word can wait for room. The core soft
++reset in mid-traffic is checked in the same way, with ``out_pause`` held low
++from just before the reset to the read.
++
++The last part of the ``overflow`` run stops the sequencer in frame 1 of the
++``slug`` scene at a 139-cycle step and holds ``out_pause`` from the strobe of
++step 40, so that the last rows and the row end wait in the ADC FIFO. A link
++soft reset 10 us after the row-end event clears both FIFOs, and ``out_pause``
++falls 10 us later. After the NULL run the rows of frame 1 must follow in order
++up to row 63, those from row 52 on padded, and then frame 1's FRAME_END with
++flag [2]. ``STATUS[5]`` must not read 1 before that FRAME_END has reached the
++port, and ``FRAME_COUNT`` must read 2, one more than the frame number of the
++last FRAME_END.
++
+ The last part of the ``exhaustion`` run plays 400 single crossings and three
+ blank frames at a 128-cycle step. Records leave the port only between row
+ packets, so the 400 records take longer than a frame, and the labeler must
 --- a/tb/tb_adc.sv
 +++ b/tb/tb_adc.sv
 @@ -29,6 +29,15 @@
@@ -256,7 +314,113 @@ Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays th
    // SPI frames cut short by spi_cs_n must leave no trace
    task automatic abort_transfers();
      int cuts [9] = '{1, 7, 8, 9, 15, 16, 17, 24, 31};
-@@ -1103,11 +1116,40 @@
+@@ -761,6 +774,66 @@
+     reg_write(REG_BIST_CTRL, 16'h0000);
+   endtask
+ 
++  // Link soft resets in mid-traffic with seq_run kept and out_pause low.
++  // Frames follow back to back, and every second frame takes a reset in
++  // row 30, each later in the row's transfer than the last, so the resets
++  // find the row at its start, in mid-row and after its last sample.
++  localparam int LINK_RESETS = 5;
++  localparam int LINK_RESET_ROW = 30;
++  localparam int LINK_RESET_STEP = 100;
++  localparam int LINK_RESET_THRESH = 128;
++
++  task automatic run_link_resets();
++    realtime step_ns;
++    realtime target;
++    int offset;
++    int stalls;
++    logic [15:0] value;
++    step_ns = real'(LINK_RESET_STEP) * core_period;
++    u_port.pause_mode = 0;
++    u_adc.back_to_back = 1'b1;
++    start_loose_scene("slug", LINK_RESET_THRESH, LINK_RESET_STEP, 64 * LINK_RESET_STEP, 32);
++    reg_write(REG_ERRORS, 16'h003F);
++    stalls = 0;
++
++    for (int reset = 0; reset < LINK_RESETS; reset++) begin
++      // Aim edge 32 of the CTRL write at the offset after the row's strobe
++      offset = (2 * reset + 1) * LINK_RESET_STEP / 10;
++      wait (u_adc.converts >= 128 * reset + LINK_RESET_ROW - 1);
++      target = u_adc.rise_time + 2.0 * step_ns + real'(offset) * core_period;
++      wait_ns(target - SPI_EDGE_NS - $realtime);
++      u_checker.resync(PORT_STRUCTURE);
++      set_control(CTRL_RUN | CTRL_LINK_RESET);
++      reg_poll(REG_CTRL, CTRL_LINK_RESET, 16'h0000, 100.0, "CTRL link soft reset");
++      if (reset == 0) begin
++        reg_expect(REG_CTRL, CTRL_RUN, 16'h000F, "CTRL after the link soft reset");
++        reg_expect(REG_THRESH, 16'(LINK_RESET_THRESH), 16'h00FF, "THRESH after the link soft reset");
++      end
++
++      // Read ERRORS after the full frame that follows, and stop after the last
++      if (reset == LINK_RESETS - 1) begin
++        wait (u_adc.converts > 128 * reset + 64);
++        set_control(16'h0000);
++        wait_quiet();
++      end
++      else begin
++        wait (u_adc.converts >= 128 * reset + 128);
++      end
++      u_checker.check_resync_done("link soft reset");
++      reg_read(REG_ERRORS, value);
++      note($sformatf("link soft reset %0d in frame %0d, %0d core cycles after the strobe of row %0d: ERRORS %04h",
++                     reset, 2 * reset, offset, LINK_RESET_ROW, value));
++      if (value[4]) begin
++        stalls++;
++        reg_write(REG_ERRORS, ERROR_OUT_STALL);
++      end
++    end
++    if (stalls > 0)
++      fail($sformatf("out_stall set by %0d of %0d link soft resets in mid-traffic, with out_pause low", stalls, LINK_RESETS));
++    u_adc.back_to_back = 1'b0;
++    u_port.pause_mode = 1;
++  endtask
++
+   // Each reset alone in mid-traffic
+   task automatic run_resets();
+     watchdog(3000.0);
+@@ -792,6 +865,12 @@
+     wait_rows(20);
+     u_sequencer_check.armed = 1'b0;
+     u_adc.check_address = 1'b0;
++
++    // Keep out_pause low from before the reset to the ERRORS read, so that
++    // no word can wait for room in the output FIFO
++    u_port.pause_mode = 0;
++    wait (out_pause === 1'b0);
++    reg_write(REG_ERRORS, ERROR_OUT_STALL);
+     u_checker.resync(PORT_STRUCTURE);
+     set_control(CTRL_RUN | CTRL_CORE_RESET);
+     reg_poll(REG_CTRL, CTRL_CORE_RESET, 16'h0000, 100.0, "CTRL core soft reset");
+@@ -803,22 +882,15 @@
+     u_sequencer_check.run_on = 1'b0;
+     wait_quiet();
+     u_checker.check_resync_done("core soft reset");
++    reg_expect(REG_ERRORS, 16'h0000, ERROR_OUT_STALL, "out_stall after a core soft reset in mid-traffic with out_pause low");
++    u_port.pause_mode = 1;
+     u_adc.enable = 1'b0;
+     reg_write(REG_ERRORS, 16'h003F);
+     play_scene("empty", 16'h0000);
+ 
+     note("link soft reset in mid-traffic");
+     core_reset_quiet();
+-    start_scene("thin");
+-    wait_rows(20);
+-    u_checker.resync(PORT_STRUCTURE);
+-    set_control(CTRL_RUN | CTRL_LINK_RESET);
+-    reg_poll(REG_CTRL, CTRL_LINK_RESET, 16'h0000, 100.0, "CTRL link soft reset");
+-    reg_expect(REG_CTRL, CTRL_RUN, 16'h000F, "CTRL after the link soft reset");
+-    reg_expect(REG_THRESH, 16'(scene_params[1]), 16'h00FF, "THRESH after the link soft reset");
+-    set_control(16'h0000);
+-    wait_quiet();
+-    u_checker.check_resync_done("link soft reset");
++    run_link_resets();
+     u_adc.enable = 1'b0;
+     reg_write(REG_ERRORS, 16'h003F);
+ 
+@@ -1103,11 +1175,40 @@
    // Memory BIST
    logic [15:0] pass_signatures [13];
  
@@ -297,7 +461,7 @@ Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays th
      reg_expect(REG_STATUS, STATUS_BIST_DONE | (expect_fail ? STATUS_BIST_FAIL : 16'h0000),
                 STATUS_BIST_BUSY | STATUS_BIST_DONE | STATUS_BIST_FAIL, "STATUS after BIST");
      reg_expect(REG_CTRL, 16'h0000, 16'h000F, "CTRL after BIST");
-@@ -1641,6 +1683,327 @@
+@@ -1641,6 +1742,447 @@
      play_held_frames();
    endtask
  
@@ -403,6 +567,124 @@ Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays th
 +    u_adc.back_to_back = 1'b0;
 +  endtask
 +
++  // The same end of the last frame at a 139-cycle step, with a link soft
++  // reset 10 us after the row-end event while out_pause still holds the
++  // port. The reset clears both FIFOs with the last rows and the row end
++  // still in the ADC FIFO. The rows it cut must come out padded and
++  // flagged, and frame 1 must end with its sweep and FRAME_END before
++  // STATUS shows the pipeline idle.
++  localparam int CUT_STEP = 139;
++  localparam int CUT_FRAME_PERIOD = 64 * CUT_STEP + 600;
++  localparam real CUT_RESET_NS = 10000.0;
++  localparam real CUT_RELEASE_NS = 10000.0;
++  localparam real CUT_WAIT_NS = 200000.0;
++
++  task automatic run_overflow_link_reset();
++    realtime row_end;
++    realtime reset_time;
++    realtime released;
++    int rows_before;
++    int ends_before;
++    int first_row;
++    int rows_after;
++    logic [15:0] value;
++    logic [15:0] flags;
++    watchdog(1000.0);
++    u_port.pause_mode = 2;
++    u_port.hold_pause = 1'b0;
++    restart_chip();
++    u_adc.back_to_back = 1'b1;
++    start_loose_scene("slug", END_THRESH, CUT_STEP, CUT_FRAME_PERIOD, END_SETTLE);
++
++    // Make frame 1 the last and hold the port from its step 40 on
++    wait (u_adc.converts > 64 + END_STOP_STEP);
++    note($sformatf("strobe of step %0d in frame 1: out_pause raised, seq_run cleared", END_STOP_STEP));
++    u_port.hold_pause = 1'b1;
++    set_control(16'h0000);
++
++    // Reset the link domain after the row-end event of step 63
++    wait (u_adc.converts == 128);
++    row_end = u_adc.rise_time + real'(CUT_STEP) * core_period;
++    wait_ns(row_end + CUT_RESET_NS - $realtime);
++    rows_before = u_checker.void_packets;
++    ends_before = u_checker.frame_end_packets;
++    note($sformatf("link soft reset %0.0f us after the row-end event with out_pause high, %0d VOID_ROW packets so far",
++                   CUT_RESET_NS / 1000.0, rows_before));
++    u_checker.resync(PORT_STRUCTURE);
++    set_control(CTRL_LINK_RESET);
++    reset_time = $realtime;
++    reg_poll(REG_CTRL, CTRL_LINK_RESET, 16'h0000, 100.0, "CTRL link soft reset");
++    control = 16'h0000;
++
++    // Release the port after the reset
++    wait_ns(reset_time + CUT_RELEASE_NS - $realtime);
++    u_port.hold_pause = 1'b0;
++    released = $realtime;
++    note($sformatf("out_pause lowered %0.0f us after the link soft reset", CUT_RELEASE_NS / 1000.0));
++
++    // Poll STATUS until the pipeline is idle, which frame 1's FRAME_END must precede
++    forever begin
++      reg_read(REG_STATUS, value);
++      if (value[5] && u_checker.frame_end_packets == ends_before) begin
++        fail($sformatf("STATUS reads %04h, pipeline idle, %0.1f us after out_pause fell, with no FRAME_END of frame 1: %0d VOID_ROW packets since the reset, the last for row %0d",
++                       value, ($realtime - released) / 1000.0, u_checker.void_packets - rows_before,
++                       u_checker.last_row_word[5:0]));
++        break;
++      end
++      if (value[5])
++        break;
++      if ($realtime - released > CUT_WAIT_NS) begin
++        fail($sformatf("STATUS still %04h %0.0f us after out_pause fell", value, CUT_WAIT_NS / 1000.0));
++        break;
++      end
++      wait_ns(2000.0);
++    end
++    wait_quiet();
++    u_checker.check_resync_done("link soft reset with the port held");
++
++    // Rows of frame 1 in order up to row 63, those from row 52 on padded
++    rows_after = u_checker.void_packets - rows_before;
++    first_row = rows_after > 0 ? int'(u_checker.row_words[rows_before][5:0]) : 64;
++    note($sformatf("%0d VOID_ROW packets after the reset, from row %0d", rows_after, first_row));
++    for (int index = 0; index < rows_after; index++)
++      if (u_checker.row_words[rows_before + index] !== 16'(16'h0100 | (first_row + index))) begin
++        fail($sformatf("VOID_ROW packet %0d after the reset has row word %04h, expected %04h", index,
++                       u_checker.row_words[rows_before + index], 16'(16'h0100 | (first_row + index))));
++        break;
++      end
++    if (first_row + rows_after != 64)
++      fail($sformatf("frame 1 ends at row %0d after the link soft reset, expected rows up to 63 padded",
++                     first_row + rows_after - 1));
++    for (int index = 0; index < rows_after; index++)
++      if (first_row + index >= END_PADDED_ROW && !u_checker.row_void[rows_before + index])
++        fail($sformatf("row %0d of frame 1 is not padded, although its samples were lost", first_row + index));
++
++    // FRAME_END of frame 1 after row 63, with flag [2]
++    if (u_checker.frame_end_packets != ends_before + 1) begin
++      fail($sformatf("%0d FRAME_END packets after the link soft reset, expected 1 for frame 1",
++                     u_checker.frame_end_packets - ends_before));
++    end
++    else begin
++      flags = u_checker.frame_flags[ends_before];
++      if (u_checker.frame_end_words[0] !== 16'd1)
++        fail($sformatf("FRAME_END after the reset is for frame %0d, expected 1", u_checker.frame_end_words[0]));
++      if (!flags[2] || (flags & (ERROR_EXHAUSTED | ERROR_ROW_LONG | FLAG_HELD)) != 0)
++        fail($sformatf("FRAME_END flags %04h in frame 1, expected flag [2], and [0] allowed", flags));
++      if (u_checker.frame_end_rows[ends_before] != u_checker.void_packets)
++        fail("FRAME_END of frame 1 came before its last VOID_ROW packet");
++      note($sformatf("frame 1 ended with flags %04h, %0d bubbles closed and %0d live labels", flags,
++                     u_checker.frame_closed[ends_before], u_checker.frame_live[ends_before]));
++    end
++
++    // FRAME_COUNT against the last FRAME_END seen
++    reg_read(REG_FRAME_COUNT, value);
++    if (u_checker.frame_end_packets == 0 || value !== u_checker.frame_end_words[0] + 16'd1 || value !== 16'd2)
++      fail($sformatf("FRAME_COUNT reads %0d, with %0d FRAME_END packets, the last for frame %0d, expected 2",
++                     value, u_checker.frame_end_packets, u_checker.frame_end_words[0]));
++    reg_expect(REG_ERRORS, ERROR_ROW_SHORT, ERROR_ROW_SHORT, "ERRORS row_short after the cut rows");
++    u_adc.back_to_back = 1'b0;
++  endtask
++
 +  // Ten frames of new 45% speckle at the default registers, with every
 +  // row sent back to back from 50 ns after its strobe and no pause. The
 +  // sweeps must keep pace with the frames, so no sample may be lost.
@@ -478,6 +760,8 @@ Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays th
 +    run_overflow();
 +    note("ADC FIFO overflow in the last rows of the last frame");
 +    run_overflow_end();
++    note("link soft reset after the row-end event of the last frame, with the port held");
++    run_overflow_link_reset();
 +  endtask
 +
 +  // Status levels on scan_out against ERRORS clears and a soft reset.
@@ -625,7 +909,7 @@ Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays th
    initial begin : main
      // Let every bench model set up its variables first
      #1;
-@@ -1653,17 +2016,17 @@
+@@ -1653,17 +2195,17 @@
      note($sformatf("run %s", test_name));
      case (test_name)
        "workload":     run_workload();

@@ -5,16 +5,16 @@ uses this patch.
 
 --- a/rtl/adc_rx.sv
 +++ b/rtl/adc_rx.sv
-@@ -68,7 +68,7 @@
-     // Flip the toggle and hold the row of each strobe
+@@ -77,7 +77,7 @@
+ 
      clock_gate u_convert_gate (
          .clk     (core_clk),
--        .en      (!core_rst_n || convert_event),
-+        .en      (convert_event),
+-        .en      (!core_rst_n || soft_clear || convert_event || convert_deferred),
++        .en      (soft_clear || convert_event || convert_deferred),
          .test_en (test_en),
          .gclk    (convert_clk)
      );
-@@ -403,7 +403,7 @@
+@@ -423,7 +423,7 @@
      // Take the strobe's row number
      clock_gate u_row_number_gate (
          .clk     (link_clk),
@@ -23,7 +23,7 @@ uses this patch.
          .test_en (test_en),
          .gclk    (row_number_clk)
      );
-@@ -419,7 +419,7 @@
+@@ -439,7 +439,7 @@
      // Hold the last entry of a full row
      clock_gate u_hold_entry_gate (
          .clk     (link_clk),
@@ -32,7 +32,7 @@ uses this patch.
          .test_en (test_en),
          .gclk    (hold_entry_clk)
      );
-@@ -435,7 +435,7 @@
+@@ -455,7 +455,7 @@
      // Spill entry
      clock_gate u_spill_entry_gate (
          .clk     (link_clk),
@@ -41,7 +41,7 @@ uses this patch.
          .test_en (test_en),
          .gclk    (spill_entry_clk)
      );
-@@ -451,7 +451,7 @@
+@@ -471,7 +471,7 @@
      // Row number of the waiting close
      clock_gate u_close_waiting_gate (
          .clk     (link_clk),
@@ -50,7 +50,7 @@ uses this patch.
          .test_en (test_en),
          .gclk    (close_waiting_clk)
      );
-@@ -482,7 +482,7 @@
+@@ -502,7 +502,7 @@
  
          clock_gate u_fifo_entry_gate (
              .clk     (link_clk),
@@ -59,7 +59,7 @@ uses this patch.
              .test_en (test_en),
              .gclk    (fifo_entry_clk)
          );
-@@ -604,7 +604,7 @@
+@@ -632,7 +632,7 @@
      // superset of pop, because pop waits on the head entry's row compare.
      clock_gate u_align_gate (
          .clk     (core_clk),
@@ -68,7 +68,7 @@ uses this patch.
          .test_en (test_en),
          .gclk    (align_clk)
      );
-@@ -648,7 +648,7 @@
+@@ -681,7 +681,7 @@
      // Step the expected row
      clock_gate u_out_row_gate (
          .clk     (core_clk),
@@ -137,7 +137,7 @@ uses this patch.
      );
 --- a/rtl/out_tx.sv
 +++ b/rtl/out_tx.sv
-@@ -176,7 +176,7 @@
+@@ -179,7 +179,7 @@
      // Count the words of the open void row
      clock_gate u_void_gate (
          .clk     (core_clk),
@@ -146,7 +146,7 @@ uses this patch.
          .test_en (test_en),
          .gclk    (void_clk)
      );
-@@ -242,7 +242,7 @@
+@@ -245,7 +245,7 @@
      // Allocate slots for each record word and each row packet
      clock_gate u_accept_gate (
          .clk     (core_clk),
@@ -155,7 +155,7 @@ uses this patch.
          .test_en (test_en),
          .gclk    (accept_clk)
      );
-@@ -275,7 +275,7 @@
+@@ -278,7 +278,7 @@
  
      clock_gate u_write_pointer_gate (
          .clk     (core_clk),
@@ -164,7 +164,7 @@ uses this patch.
          .test_en (test_en),
          .gclk    (write_pointer_clk)
      );
-@@ -385,7 +385,7 @@
+@@ -388,7 +388,7 @@
      // Step the read pointer with each read
      clock_gate u_read_pointer_gate (
          .clk     (link_clk),
@@ -173,7 +173,7 @@ uses this patch.
          .test_en (test_en),
          .gclk    (read_pointer_clk)
      );
-@@ -442,7 +442,7 @@
+@@ -445,7 +445,7 @@
  
          clock_gate u_queue_entry_gate (
              .clk     (link_clk),
@@ -182,7 +182,7 @@ uses this patch.
              .test_en (test_en),
              .gclk    (queue_entry_clk)
          );
-@@ -459,7 +459,7 @@
+@@ -462,7 +462,7 @@
      // Count down the NULL run after a reset or clear
      clock_gate u_nulls_gate (
          .clk     (link_clk),
@@ -191,7 +191,7 @@ uses this patch.
          .test_en (test_en),
          .gclk    (nulls_clk)
      );
-@@ -477,7 +477,7 @@
+@@ -480,7 +480,7 @@
      // Step through the words of the head entry
      clock_gate u_queue_head_gate (
          .clk     (link_clk),
