@@ -139,11 +139,13 @@ rev13-test-mode: $(REV13_SRC)/design.json
 # folder of its own, and the bench must fail there, in the run and at the
 # check named for the patch, and in no other run but those listed as also
 # failing.
-REV13_SURVIVORS ?= s2_queue_xmax
+REV13_SURVIVORS ?= s2_queue_xmax c96_flush_end
 REV13_SURVIVOR_BUILD = build/r13-mut
 REV13_SURVIVOR_RUN_s2_queue_xmax = test=worst_row
 REV13_SURVIVOR_ERROR_s2_queue_xmax = BENCH ERROR checker: record word [0-9]* (packet type 2 word 13)
 REV13_SURVIVOR_ALSO_s2_queue_xmax = test=merge_free
+REV13_SURVIVOR_RUN_c96_flush_end = test=resets
+REV13_SURVIVOR_ERROR_c96_flush_end = BENCH ERROR: ERRORS 0005 after link soft reset 0
 REV13_SURVIVOR_RUN_s5_row_short = test=row_errors
 REV13_SURVIVOR_ERROR_s5_row_short = BENCH ERROR
 .PHONY: rev13-bench-survivors
@@ -166,7 +168,7 @@ REV13_SURVIVOR_ERROR_u3_scan_out_copy = BENCH ERROR hold: scan_out\[3\] changed
 REV13_SURVIVOR_RUN_u4_clear_rows_lost = test=overflow
 REV13_SURVIVOR_ERROR_u4_clear_rows_lost = BENCH ERROR: STATUS reads [0-9A-Fa-f]*, pipeline idle
 REV13_SURVIVOR_RUN_u5_stall_in_clear = test=resets
-REV13_SURVIVOR_ERROR_u5_stall_in_clear = BENCH ERROR: out_stall set by
+REV13_SURVIVOR_ERROR_u5_stall_in_clear = BENCH ERROR: ERRORS 0014 after link soft reset 0
 .PHONY: rev13-bench-unmended
 rev13-bench-unmended:
 	@status=0; for name in $(REV13_UNMENDED); do \

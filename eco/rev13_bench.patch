@@ -1,8 +1,8 @@
-Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays the row_pairs scene, whose records check xmax where a single run sets it; merge_free also plays ten frames of 45% speckle at 10 kHz with back-to-back samples and reports each sweep; row_errors also races ERRORS clears against the row-short flag and writes CTRL = 0x0003 while idle, under the scan_out hold check; overflow also overflows the ADC FIFO in the last rows of the last frame, and plays a link soft reset after the last frame's row end with the port held; resets plays five link soft resets through a row's transfer and checks that ERRORS[4] stays clear after them and after the core soft reset; bist checks the test's length at scan_out[1]
+Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays the row_pairs scene, whose records check xmax where a single run sets it; merge_free also plays ten frames of 45% speckle at 10 kHz with back-to-back samples and reports each sweep; row_errors also races ERRORS clears against the row-short flag and writes CTRL = 0x0003 while idle, under the scan_out hold check; overflow also overflows the ADC FIFO in the last rows of the last frame, and plays a link soft reset after the last frame's row end with the port held; resets plays five link soft resets through a row's transfer and checks after each that ERRORS reads 0x0004, that the rows follow in order with only the rows in progress at the reset padded, and that the frame's FRAME_END carries flag [2] alone, and checks ERRORS[4] after the core soft reset; bist checks the test's length at scan_out[1]
 
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -121,10 +121,11 @@
+@@ -121,10 +121,12 @@
                   last row finished after the sequencer stops), then a 65th sample in one row
                   (row long flagged)
  ``resets``       ``rst_n``, core soft reset and link soft reset each in mid-traffic, with an SPI       6.1 s
@@ -11,14 +11,15 @@ Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays th
 -                 test-mode episode (see below), and SPI frames cut by ``spi_cs_n`` after 1
 -                 to 31 edges during a frame
 +                 access right after each and samples sent in the first link cycle after ``rst_n``,
-+                 ``ERRORS[4]`` clear after the core soft reset and after five link soft resets at
-+                 points moving through a row (see below), a core soft reset of a quiet chip with
-+                 exactly 34 NULL words, the test-mode episode (see below), and SPI frames cut by
-+                 ``spi_cs_n`` after 1 to 31 edges during a frame
++                 ``ERRORS[4]`` clear after the core soft reset, five link soft resets at points
++                 moving through a row, each followed by a check of ``ERRORS``, the rows and the
++                 frame's flags (see below), a core soft reset of a quiet chip with exactly 34 NULL
++                 words, the test-mode episode (see below), and SPI frames cut by ``spi_cs_n``
++                 after 1 to 31 edges during a frame
  ``reset_sweep``  register map, 40 ns ``rst_n`` after random traffic, then swept over six               5.9 s
                   consecutive core cycles after an SPI write, soft resets alone and together swept
                   over six core cycles after a convert strobe, ``rst_n`` on top of a soft reset,
-@@ -138,9 +139,10 @@
+@@ -138,9 +140,10 @@
                   ``STEP_PERIOD``, ``SETTLE`` and ``FRAME_PERIOD`` written during frame 1 and
                   checked from frame 2 on, and BIST requested while the port holds the last words
                   of the stream (refused)
@@ -32,7 +33,7 @@ Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays th
  ================ ===================================================================================== ======
  
  After a reset in mid-traffic the output cannot be predicted word for word, so
-@@ -149,6 +151,25 @@
+@@ -149,6 +152,37 @@
  fail would be listed with its reason in ``signoff/pending``, the project's
  one list of open items. No run is listed.
  
@@ -40,10 +41,22 @@ Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays th
 +``out_pause`` low. They fall in frames 0, 2, 4, 6 and 8 of the ``slug`` scene
 +at a 100-cycle step, 10 to 90 core cycles after the strobe of row 30, so that
 +they meet the row at its start, in mid-row and after its last sample, and a
-+full frame follows each. ``ERRORS[4]`` must stay 0 throughout, because a FIFO
-+clear leaves every word free and no word can wait for room. The core soft
-+reset in mid-traffic is checked in the same way, with ``out_pause`` held low
-+from just before the reset to the read.
++full frame follows each. At this step the ADC FIFO cannot overflow, and a FIFO
++clear leaves every word free, so no word can wait for room. ``ERRORS`` must
++therefore read exactly 0x0004 after the frame that follows each reset, the
++``row_short`` flag of the rows that the reset cut, and the bench clears it
++after each read.
++
++After the NULL run the row packets must continue in order from row 30 or 31
++of the reset frame, through row 63 and into the next frame. Only rows 30 and
++31 can be in progress at a reset, because row 29 has sent its last sample
++before the strobe of row 30 and the reset ends long before the strobe of row
++32. Any other row that comes out with every void fraction at 255 was padded,
++since no row of the scene's expected stream is all void. The FRAME_END of the
++reset frame must carry flag [2] without flags [0], [1] and [3].
++
++The core soft reset in mid-traffic is checked for ``ERRORS[4]``, with
++``out_pause`` held low from just before the reset to the read.
 +
 +The last part of the ``overflow`` run stops the sequencer in frame 1 of the
 +``slug`` scene at a 139-cycle step and holds ``out_pause`` from the strobe of
@@ -175,7 +188,13 @@ Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays th
  
  
    logic [15:0] expect_void [0:MAX_VOID_WORDS-1];
-@@ -56,6 +57,18 @@
+@@ -51,11 +52,24 @@
+   logic [15:0] frame_flags [0:MAX_FRAMES-1];
+   logic [15:0] frame_closed [0:MAX_FRAMES-1];
+   logic [15:0] frame_live [0:MAX_FRAMES-1];
++  logic [15:0] frame_numbers [0:MAX_FRAMES-1];
+   logic [15:0] last_row_word;
+   logic [15:0] frame_end_words [0:FRAME_END_LENGTH-1];
    logic [15:0] bubble_words [0:BUBBLE_LENGTH-1];
    logic [15:0] first_bubble_words [0:BUBBLE_LENGTH-1];
  
@@ -194,10 +213,11 @@ Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays th
    initial begin
      mode = PORT_IDLE;
      mode_after_nulls = PORT_IDLE;
-@@ -83,7 +96,15 @@
+@@ -83,7 +97,16 @@
        frame_flags[frame] = '0;
        frame_closed[frame] = '0;
        frame_live[frame] = '0;
++      frame_numbers[frame] = '0;
 +      frame_end_rows[frame] = 0;
 +      last_row_time[frame] = 0.0;
 +      frame_end_time[frame] = 0.0;
@@ -210,7 +230,25 @@ Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays th
      for (int index = 0; index < FRAME_END_LENGTH; index++)
        frame_end_words[index] = '0;
      for (int index = 0; index < BUBBLE_LENGTH; index++) begin
-@@ -179,6 +200,12 @@
+@@ -176,9 +199,30 @@
+     void_position++;
+   endtask
+ 
++  // Look up a row in the expected void stream: 1 when all its void
++  // fractions are 255, 0 when not, and -1 when the stream has no such row
++  function automatic int expected_row_void(input int frame, input int row);
++    int base;
++    base = (64 * frame + row) * (VOID_LENGTH + 1);
++    if (frame < 0 || row < 0 || row > 63 || base + VOID_LENGTH >= void_total)
++      return -1;
++    if (expect_void[base + 1] !== 16'((frame << 8) | row))
++      return -1;
++    for (int index = 2; index <= VOID_LENGTH; index++)
++      if (expect_void[base + index] !== 16'hFFFF)
++        return 0;
++    return 1;
++  endfunction
++
    // Collect the fields of a finished packet
    task automatic close_packet();
      if (packet_type == 1) begin
@@ -223,16 +261,17 @@ Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays th
        void_packets++;
      end
      else if (packet_type == 2) begin
-@@ -192,6 +219,8 @@
+@@ -192,6 +236,9 @@
          frame_flags[frame_end_packets] = frame_end_words[3];
          frame_closed[frame_end_packets] = frame_end_words[4];
          frame_live[frame_end_packets] = frame_end_words[5];
++        frame_numbers[frame_end_packets] = frame_end_words[0];
 +        frame_end_rows[frame_end_packets] = void_packets;
 +        frame_end_time[frame_end_packets] = $realtime;
        end
        frame_end_packets++;
      end
-@@ -229,8 +258,12 @@
+@@ -229,8 +276,12 @@
        else
          compare_record_word(value);
      end
@@ -314,7 +353,7 @@ Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays th
    // SPI frames cut short by spi_cs_n must leave no trace
    task automatic abort_transfers();
      int cuts [9] = '{1, 7, 8, 9, 15, 16, 17, 24, 31};
-@@ -761,6 +774,66 @@
+@@ -761,6 +774,155 @@
      reg_write(REG_BIST_CTRL, 16'h0000);
    endtask
  
@@ -327,18 +366,103 @@ Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays th
 +  localparam int LINK_RESET_STEP = 100;
 +  localparam int LINK_RESET_THRESH = 128;
 +
++  // Only rows 30 and 31 can be in progress at a reset, since row 29 has
++  // sent its last sample before the strobe of row 30 and the reset ends
++  // before the strobe of row 32. Any other row must carry the scene's
++  // samples. No row of the expected stream is all void, so a row that
++  // comes out all void where the stream has samples was padded.
++  task automatic check_link_reset_rows(input int reset, input int first_packet, input int first_end);
++    int frame;
++    int packets;
++    int first_row;
++    int position;
++    int cut;
++    int padded;
++    int first_padded;
++    logic [15:0] word;
++    logic [15:0] expected;
++    logic [15:0] flags;
++    bit found;
++    frame = 2 * reset;
++    packets = u_checker.void_packets - first_packet;
++    if (first_packet + packets > 64 * MAX_FRAMES)
++      packets = 64 * MAX_FRAMES - first_packet;
++    if (packets <= 0) begin
++      fail($sformatf("no VOID_ROW packet after link soft reset %0d", reset));
++      return;
++    end
++
++    // Expect rows in order from a row in progress at the reset
++    word = u_checker.row_words[first_packet];
++    first_row = word[5:0];
++    if (word[15:8] != 8'(frame) || first_row > LINK_RESET_ROW + 1)
++      fail($sformatf("first VOID_ROW packet after link soft reset %0d has row word %04h, expected frame %0d and a row up to %0d",
++                     reset, word, frame, LINK_RESET_ROW + 1));
++    for (int index = 0; index < packets; index++) begin
++      position = 64 * frame + first_row + index;
++      expected = 16'((position / 64) << 8 | position % 64);
++      if (u_checker.row_words[first_packet + index] !== expected) begin
++        fail($sformatf("VOID_ROW packet %0d after link soft reset %0d has row word %04h, expected %04h",
++                       index, reset, u_checker.row_words[first_packet + index], expected));
++        break;
++      end
++    end
++    if (first_row + packets < 64)
++      fail($sformatf("frame %0d ends at row %0d after link soft reset %0d, expected rows up to 63",
++                     frame, first_row + packets - 1, reset));
++
++    // Count padded rows against the expected stream
++    cut = 0;
++    padded = 0;
++    first_padded = -1;
++    for (int index = 0; index < packets; index++) begin
++      word = u_checker.row_words[first_packet + index];
++      if (u_checker.row_void[first_packet + index] && u_checker.expected_row_void(word[15:8], word[5:0]) == 0) begin
++        if (word[15:8] == 8'(frame) && word[5:0] >= LINK_RESET_ROW && word[5:0] <= LINK_RESET_ROW + 1) begin
++          cut++;
++        end
++        else begin
++          if (padded == 0)
++            first_padded = index;
++          padded++;
++        end
++      end
++    end
++    if (padded > 0)
++      fail($sformatf("%0d rows padded after link soft reset %0d, the first row %0d of frame %0d, although only rows %0d and %0d of frame %0d were in progress",
++                     padded, reset, u_checker.row_words[first_packet + first_padded][5:0],
++                     u_checker.row_words[first_packet + first_padded][15:8], LINK_RESET_ROW, LINK_RESET_ROW + 1, frame));
++    note($sformatf("%0d VOID_ROW packets after link soft reset %0d from row %0d of frame %0d, %0d of rows %0d and %0d all void",
++                   packets, reset, first_row, frame, cut, LINK_RESET_ROW, LINK_RESET_ROW + 1));
++
++    // Expect the frame's FRAME_END with flag [2] and no other row or FIFO flag
++    found = 1'b0;
++    flags = '0;
++    for (int index = first_end; index < u_checker.frame_end_packets && index < MAX_FRAMES; index++) begin
++      if (u_checker.frame_numbers[index] == 16'(frame)) begin
++        found = 1'b1;
++        flags = u_checker.frame_flags[index];
++      end
++    end
++    if (!found)
++      fail($sformatf("no FRAME_END of frame %0d after link soft reset %0d", frame, reset));
++    else if ((flags & 16'h000F) != ERROR_ROW_SHORT)
++      fail($sformatf("FRAME_END flags %04h in frame %0d after link soft reset %0d, expected flag [2] without flags [0], [1] and [3]",
++                     flags, frame, reset));
++  endtask
++
 +  task automatic run_link_resets();
 +    realtime step_ns;
 +    realtime target;
 +    int offset;
-+    int stalls;
++    int first_packet;
++    int first_end;
 +    logic [15:0] value;
 +    step_ns = real'(LINK_RESET_STEP) * core_period;
 +    u_port.pause_mode = 0;
 +    u_adc.back_to_back = 1'b1;
 +    start_loose_scene("slug", LINK_RESET_THRESH, LINK_RESET_STEP, 64 * LINK_RESET_STEP, 32);
 +    reg_write(REG_ERRORS, 16'h003F);
-+    stalls = 0;
 +
 +    for (int reset = 0; reset < LINK_RESETS; reset++) begin
 +      // Aim edge 32 of the CTRL write at the offset after the row's strobe
@@ -346,6 +470,8 @@ Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays th
 +      wait (u_adc.converts >= 128 * reset + LINK_RESET_ROW - 1);
 +      target = u_adc.rise_time + 2.0 * step_ns + real'(offset) * core_period;
 +      wait_ns(target - SPI_EDGE_NS - $realtime);
++      first_packet = u_checker.void_packets;
++      first_end = u_checker.frame_end_packets;
 +      u_checker.resync(PORT_STRUCTURE);
 +      set_control(CTRL_RUN | CTRL_LINK_RESET);
 +      reg_poll(REG_CTRL, CTRL_LINK_RESET, 16'h0000, 100.0, "CTRL link soft reset");
@@ -367,13 +493,15 @@ Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays th
 +      reg_read(REG_ERRORS, value);
 +      note($sformatf("link soft reset %0d in frame %0d, %0d core cycles after the strobe of row %0d: ERRORS %04h",
 +                     reset, 2 * reset, offset, LINK_RESET_ROW, value));
-+      if (value[4]) begin
-+        stalls++;
-+        reg_write(REG_ERRORS, ERROR_OUT_STALL);
-+      end
++
++      // Expect row_short from the cut rows alone, since at this step the
++      // ADC FIFO cannot overflow and no word can wait for room
++      if (value !== ERROR_ROW_SHORT)
++        fail($sformatf("ERRORS %04h after link soft reset %0d in frame %0d, expected 0004 (row_short only)",
++                       value, reset, 2 * reset));
++      reg_write(REG_ERRORS, 16'h003F);
++      check_link_reset_rows(reset, first_packet, first_end);
 +    end
-+    if (stalls > 0)
-+      fail($sformatf("out_stall set by %0d of %0d link soft resets in mid-traffic, with out_pause low", stalls, LINK_RESETS));
 +    u_adc.back_to_back = 1'b0;
 +    u_port.pause_mode = 1;
 +  endtask
@@ -381,7 +509,7 @@ Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays th
    // Each reset alone in mid-traffic
    task automatic run_resets();
      watchdog(3000.0);
-@@ -792,6 +865,12 @@
+@@ -792,6 +954,12 @@
      wait_rows(20);
      u_sequencer_check.armed = 1'b0;
      u_adc.check_address = 1'b0;
@@ -394,7 +522,7 @@ Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays th
      u_checker.resync(PORT_STRUCTURE);
      set_control(CTRL_RUN | CTRL_CORE_RESET);
      reg_poll(REG_CTRL, CTRL_CORE_RESET, 16'h0000, 100.0, "CTRL core soft reset");
-@@ -803,22 +882,15 @@
+@@ -803,22 +971,15 @@
      u_sequencer_check.run_on = 1'b0;
      wait_quiet();
      u_checker.check_resync_done("core soft reset");
@@ -420,7 +548,7 @@ Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays th
      u_adc.enable = 1'b0;
      reg_write(REG_ERRORS, 16'h003F);
  
-@@ -1103,11 +1175,40 @@
+@@ -1103,11 +1264,40 @@
    // Memory BIST
    logic [15:0] pass_signatures [13];
  
@@ -461,7 +589,7 @@ Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays th
      reg_expect(REG_STATUS, STATUS_BIST_DONE | (expect_fail ? STATUS_BIST_FAIL : 16'h0000),
                 STATUS_BIST_BUSY | STATUS_BIST_DONE | STATUS_BIST_FAIL, "STATUS after BIST");
      reg_expect(REG_CTRL, 16'h0000, 16'h000F, "CTRL after BIST");
-@@ -1641,6 +1742,447 @@
+@@ -1641,6 +1831,447 @@
      play_held_frames();
    endtask
  
@@ -909,7 +1037,7 @@ Revision 1.3: the bench expects REVISION 0x0103; its worst_row run also plays th
    initial begin : main
      // Let every bench model set up its variables first
      #1;
-@@ -1653,17 +2195,17 @@
+@@ -1653,17 +2284,17 @@
      note($sformatf("run %s", test_name));
      case (test_name)
        "workload":     run_workload();
