@@ -52,6 +52,9 @@ R9   6d28c6b  1     release   +0.449   0.000    +0.049   --       0     0.809 mm
 Q7   7e1c749  1     sign-off  +0.418   0.000    +0.045   --       0     0.812 mm2, 52.6%       rev13-faults.rst, mended revision 1.3 at the release bars, mutants 25 of 30 and record failed
 Q8   7e1c749  1     sign-off  +0.418   0.000    +0.045   --       0     0.812 mm2, 52.6%       rev13-faults.rst, Q7's layout with --record, record renewed
 R10  8ee2d40  1     release   +0.418   0.000    +0.045   --       0     0.812 mm2, 52.6%       rev13-faults.rst, five SIGNOFF PASS, revision 1.3 failed mutants at 25 of 30
+Q9   397289c  1     sign-off  +0.542   0.000    +0.055   --       0     0.814 mm2, 52.6%       rev13-clears.rst, FIFO clears mended, at the release bars, mutants 25 of 30 and record failed
+Q10  fba720c  1     sign-off  +0.542   0.000    +0.055   --       0     0.814 mm2, 52.6%       rev13-clears.rst, Q9's layout with --record, record renewed, SIGNOFF OPEN
+Q11  7638438  1     sign-off  +0.542   0.000    +0.055   --       0     0.814 mm2, 52.6%       rev13-clears.rst, Q9's layout at the release bars, only mutants failed (25 of 30)
 ==== ======== ===== ========= ======== ======== ======== ======== ===== ===================== ==============================
 
 Commands of a placement run, from the project's root (build/ is a link to a

@@ -11,8 +11,8 @@ the core clock at 118 MHz. The 125 MHz grade is revision 1.1 laid out again at
 8.0 ns in the same outline and pad ring ([grade/](grade/README.rst)), the spare
 base is that grade with a fabric of spare cells and decap cells, and revision
 1.2 is a metal-only change of the spare base ([eco/](eco/README.rst)).
-Revision 1.3 keeps revision 1.2's registers, puts clock gates on 7,453 of
-its flops and mends three faults of the earlier revisions. It is laid out
+Revision 1.3 keeps revision 1.2's registers, puts clock gates on 7,467 of
+its flops and mends four faults of the earlier revisions. It is laid out
 again like the spare base and draws a third of revision 1.2's power. It is the newest
 revision, and it is not signed off: its mutation check misses the bar by
 one.
@@ -25,27 +25,37 @@ Revision 1.3 stops the clock of every register bank in the cycles in which
 the bank does not load: 282 gates, each the RTL's `clock_gate` with its
 bank's load enable and its shift group's scan enable, and reads `REVISION`
 0x0103 ([doc/plan.rst](doc/plan.rst), Revision 1.3 clock gating). It also
-mends three faults that the released revisions keep
-([doc/integration.rst](doc/integration.rst), Revisions and ECOs): a row end
-that finds the ADC FIFO full now waits for room, so a frame whose last rows
-overflow still ends; the output writer reserves a void row's words and
-writes records beside it, so the frame-end sweep keeps pace at 10 kHz; and
-every `scan_out` level holds three core cycles. The bench holds the chip to
-each mend, and `make rev13-bench-unmended` shows each check failing with its
-mend taken out ([runs/rev13-faults.rst](runs/rev13-faults.rst)).
+mends four faults that the released revisions keep
+([doc/integration.rst](doc/integration.rst), Revisions and ECOs):
 
-Its latest layout is sign-off run Q7 (commit 7e1c749, `make rev13-signoff
-SIGNOFF_FLAGS=--release`): 29 checks passed, and it failed only the
-mutation bar (25 of 30, where 26 are asked) and the record, whose power and
-exception figures the mends had moved. Run Q8, the same sign-off with
-`--record`, renewed the record and ended SIGNOFF OPEN with only the
-mutation bar open. Every project check passed on the layout,
-and the clock checks now read each corner's own parasitics. The mutation
+- a row end that finds the ADC FIFO full waits for room, so a frame whose
+  last rows overflow still ends;
+- the output writer reserves a void row's words and writes records beside
+  it, so the frame-end sweep keeps pace at 10 kHz;
+- every `scan_out` level holds three core cycles;
+- after a FIFO clear the ADC receiver pads every row started before it, so
+  the last frame before a stop ends after a link soft reset.
+
+Its output writer also raises no `out_stall` while a clear holds a word.
+The bench holds the chip to each mend, and `make rev13-bench-unmended`
+shows each check failing with its mend taken out
+([runs/rev13-faults.rst](runs/rev13-faults.rst),
+[runs/rev13-clears.rst](runs/rev13-clears.rst)).
+
+Its latest layout holds the mends of the FIFO clears (commit 397289c). Run
+Q9 (`make rev13-signoff SIGNOFF_FLAGS=--release`, with the pending row
+taken off to try it again) passed 29 checks and failed the mutation bar
+(25 of 30, where 26 are asked) and the record, which the new layout had
+moved. A new survivor of its control draw led to a stronger check in the
+bench (commit fba720c). Run Q10 (`--record`) renewed the record and ended
+SIGNOFF OPEN with only the mutation bar open, and run Q11 (`--release`,
+commit 7638438) ended SIGNOFF FAIL on the mutation bar alone, with 30
+checks passed. Every project check passed on the layout. The mutation
 check's five survivors change no output in functional operation: four are
 equal by the project's equivalence runs (9 given the reset protocol, 10
 with `test_mode` held low, 19 and 20), and one (5) is a flag that no row end
-ever reaches, by reading the RTL. Sign-off decides none of the five, and Q7
-tried the pending row again with the same result, so revision 1.3 and
+ever reaches, by reading the RTL. Sign-off decides none of the five, and Q9
+and Q11 tried the bar again with the same result, so revision 1.3 and
 release 1.4 are not signed off. Release 1.3 (below) stays the newest
 signed-off release.
 
@@ -61,30 +71,30 @@ parasitics, every final DEF has the checksum of the earlier builds
 byte-identical. Make ended with exit status 2 for revision 1.3's sign-off
 alone.
 
-| target | specification | revision 1.3 (Q7) | revision 1.2 (R7) |
+| target | specification | revision 1.3 (Q11) | revision 1.2 (R7) |
 | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | at release (Q7): FAIL, 29 passed, mutants and record failed; record renewed (Q8); at release (R10): FAIL, 30 passed, mutants failed | SIGNOFF PASS at release (R7, R8, R9, R10) |
-| functional power, dense workload, 125 MHz | <= 50.0 mW (goal of revision 1.3) | 21.27 mW | 62.65 mW |
-| setup, every mode, slow corner, 5% OCV | slack >= 0 at 8.0 ns | +0.418 ns | +0.199 ns |
-| hold, every mode, every corner | slack >= 0 | +0.045 ns (fast corner) | +0.047 ns |
-| flow against sign-off | within 0.05 ns | routed stage within 0.015 ns on the ten worst setup and ten worst hold endpoints; all 106,068 hold endpoints pass with the flow's parasitics | timing round within 0.008 ns |
+| sign-off | SIGNOFF PASS | at release (Q11): FAIL, 30 passed, mutants failed; record renewed (Q10); at release (Q9): FAIL, 29 passed, mutants and record failed | SIGNOFF PASS at release (R7, R8, R9, R10) |
+| functional power, dense workload, 125 MHz | <= 50.0 mW (goal of revision 1.3) | 22.15 mW | 62.65 mW |
+| setup, every mode, slow corner, 5% OCV | slack >= 0 at 8.0 ns | +0.542 ns | +0.199 ns |
+| hold, every mode, every corner | slack >= 0 | +0.055 ns (fast corner) | +0.047 ns |
+| flow against sign-off | within 0.05 ns | routed stage within 0.024 ns on the ten worst setup and ten worst hold endpoints; all 106,192 hold endpoints pass with the flow's parasitics | timing round within 0.008 ns |
 | pins and outline | release 1.0's ports, pins, pin order and outline | frozen check passed | unchanged |
 | frame time, dense 10 kHz workload | <= 11,800 cycles | 4,473 cycles; longest sweep of the 10 kHz speckle 5,140 cycles | 4,473 cycles |
-| core_clk insertion and skew, slow | <= 3.5 ns, <= 0.6 ns | 3.319 ns, 0.279 ns at the slow corner's parasitics; SRAM to capture flops 0.151 ns | 3.070 ns, 0.221 ns (R10); 0.076 ns |
-| clock slew, every corner and mode | <= 0.25 ns | 0.220 ns slow, 0.140 ns typical, 0.122 ns fast | 0.225 ns slow, 0.178 ns typical, 0.146 ns fast (R10) |
-| clock gates | every bank worth a gate, with its scan enable | 282 bank gates and the out_clk gate, 7,453 flops behind them, 2,678 tree buffers | the out_clk gate, 1,616 tree buffers |
-| utilization | 53% at RTL freeze | 52.6% placed, 54.1% routed, in release 1.0's outline | 54.7%, 55.6% |
-| static IR drop, functional workload | <= 1.6% at its own power | 0.155% (VDD 1.86 mV), VSS 0.148% | 0.41% (VDD 4.86 mV), VSS 0.28% |
-| static IR drop, random-fill shift | <= 2% at 1.25 times its power | 0.34% | 0.42% (65.43 mW) |
-| hold buffers | < 10% of cell area | 2.24% | 1.93% |
+| core_clk insertion and skew, slow | <= 3.5 ns, <= 0.6 ns | 3.108 ns, 0.256 ns at the slow corner's parasitics; SRAM to capture flops 0.128 ns | 3.070 ns, 0.221 ns (R10); 0.076 ns |
+| clock slew, every corner and mode | <= 0.25 ns | 0.219 ns slow, 0.140 ns typical, 0.113 ns fast | 0.225 ns slow, 0.178 ns typical, 0.146 ns fast (R10) |
+| clock gates | every bank worth a gate, with its scan enable | 282 bank gates and the out_clk gate, 7,467 flops behind them, 3,046 tree buffers | the out_clk gate, 1,616 tree buffers |
+| utilization | 53% at RTL freeze | 52.6% placed, 54.5% routed, in release 1.0's outline | 54.7%, 55.6% |
+| static IR drop, functional workload | <= 1.6% at its own power | 0.164% (VDD 1.96 mV), VSS 0.125% | 0.41% (VDD 4.86 mV), VSS 0.28% |
+| static IR drop, random-fill shift | <= 2% at 1.25 times its power | 0.36% | 0.42% (65.43 mW) |
+| hold buffers | < 10% of cell area | 2.30% | 1.93% |
 | shift group balance | no group over 30% | 24.8% to 25.2% | 24.1% to 25.9% |
-| scan, capture, BIST and reset on the final netlist | every chain, one capture per group, BIST and reset pass | chains of 2063/2057/2030/2024; all pass | all pass |
-| spare cells and decap | as the spare base | 59 groups, 1,534 cells; 164,195 decap cells | as the spare base |
-| coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.24% lines, 97.77% branches; 25 of 30 (missed; pending), 17 of 20 | 99.25%, 97.76%; 28 of 30, 14 of 20 |
+| scan, capture, BIST and reset on the final netlist | every chain, one capture per group, BIST and reset pass | chains of 2057/2065/2029/2037; all pass | all pass |
+| spare cells and decap | as the spare base | 59 groups, 1,534 cells; 162,607 decap cells | as the spare base |
+| coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.24% lines, 97.78% branches; 25 of 30 (missed; pending), 18 of 20 | 99.25%, 97.76%; 28 of 30, 14 of 20 |
 
-Every figure of the revision 1.3 column is run Q7's at commit 7e1c749, or
-the project's checks on the same layout; R10 rebuilt that layout with the
-same final DEF and gave the same figures. The revision 1.2 column is run
+Every figure of the revision 1.3 column is run Q11's at commit 7638438, or
+the project's checks in that run, on the layout of commit 397289c; Q9 and
+Q10 gave the same sign-off figures on the same final DEF. The revision 1.2 column is run
 R7's, which R8, R9 and R10 repeated, except its clock figures, which are
 R10's at each corner's own parasitics.
 
@@ -155,29 +165,37 @@ Closed:
 - Revision 1.3's three faults: the row end lost with a full ADC FIFO, the
   sweep that fell behind at 10 kHz, and `scan_out` levels shorter than three
   cycles (commit 3fec764, run Q7; [runs/rev13-faults.rst](runs/rev13-faults.rst)).
+- Revision 1.3's FIFO clears: a link soft reset after the last frame's row
+  end left that frame open, and a clear set `ERRORS[4]` with no word waiting
+  for room (commits 397289c and fba720c, runs Q9 to Q11;
+  [runs/rev13-clears.rst](runs/rev13-clears.rst)).
 - The clock tree and clock slew checks, the hand-off views and the
   worst-path report read each corner's own parasitics (commit ac1a00c). In
   release run R10, at the slow corner, release 1.0 and revision 1.1 have
   2.836 ns insertion and 0.160 ns skew, the 125 MHz grade 2.761 ns and
   0.137 ns, the spare base 3.063 ns and 0.215 ns, revision 1.2 3.070 ns and
-  0.221 ns, and revision 1.3 3.319 ns and 0.279 ns, all within the limits.
+  0.221 ns, and revision 1.3's layout of that time 3.319 ns and 0.279 ns,
+  all within the limits (its layout of commit 397289c: 3.108 ns and
+  0.256 ns in Q11).
 
 Open:
 
 - Release 1.4: its release runs R8 (commit 8a3d498) and R9 (commit
   6d28c6b) signed off five of the six layouts and failed revision 1.3 on
-  its mutation bar alone, and revision 1.3's new layout fails the same bar
-  in Q7 and in release run R10 (commit 8ee2d40), so release 1.4 and
-  revision 1.3 are not signed off.
+  its mutation bar alone, and revision 1.3's later layouts fail the same bar
+  in Q7, in release run R10 (commit 8ee2d40), and in Q9 and Q11, so
+  release 1.4 and revision 1.3 are not signed off. No release run has been
+  made since the mends of the FIFO clears.
 - The released revisions (release 1.0, revision 1.1, the 125 MHz grade, the
-  spare base and revision 1.2) keep the three faults that revision 1.3
+  spare base and revision 1.2) keep the four faults that revision 1.3
   mends; the integration notes give the workarounds.
-- A link soft reset after the last row-end event of the last frame clears
-  the row ends still in the ADC FIFO, and that frame then never ends while
-  `STATUS[5]` reads 1. It was seen in a trial on revision 1.3 and is not
-  mended.
-- Revision 1.3's slow-corner clock insertion is 3.319 ns at the slow
-  corner's own parasitics, 0.181 ns under the 3.5 ns limit.
+- On revision 1.3 a strobe that meets a FIFO clear opens its row after the
+  clear, so that row's earlier samples are dropped and it is padded and
+  flagged short. No bench run places a reset on a strobe.
+- Revision 1.3's slow-corner clock insertion is 3.108 ns at the slow
+  corner's own parasitics, 0.392 ns under the 3.5 ns limit, and its tree
+  took 3,046 buffers where the layout before the last mends took 2,678,
+  which raised the power by 0.89 mW.
 - Revision 1.3's mutation check catches 25 of 30, where 26 are asked, and
   stands in `signoff/pending` as a 'tool:' row, so revision 1.3 cannot pass
   at the release bars ([runs/mutants-rev13.rst](runs/mutants-rev13.rst)).
@@ -193,16 +211,19 @@ Open:
   end is written to entry 7; that rests on reading the RTL, and its
   equivalence run is undecided. The runs of survivor 19 on the whole
   labeler and of survivor 5 stay in the list as misses, so that target
-  ends with two failed runs.
+  ends with two failed runs. On the copy with the mends of the FIFO
+  clears it ended with three, since the control c105r13 ran out of its
+  600 s budget on a loaded machine; run alone, it came out different in
+  451 s ([runs/rev13-clears.rst](runs/rev13-clears.rst)).
 - Release 1.0's locked bench does not reach survivor 2's queue bit either
   (its change on release 1.0's RTL passes all twelve locked runs); the
   locked bench is not changed.
 - Every gate enable of `adc_rx`, `calib`, `out_tx` and `sequencer`, and
   some of `spi_regs` and `labeler_free` (166 of 282), ORs in its domain's
-  reset for the two-state simulator: 111 cells and 991 um2 by
-  `make rev13-reset-term-cost` on the mended RTL, about 0.004 mW on the
-  workload by estimate,
-  and the gated banks clock through reset. It is a candidate for the next
+  reset for the two-state simulator: 218 cells and 1,434 um2 by
+  `make rev13-reset-term-cost` on the RTL of commit 397289c, about
+  0.007 mW on the workload by estimate, and the gated banks clock through
+  reset. It is a candidate for the next
   revision of the RTL ([doc/plan.rst](doc/plan.rst), Banks).
 - Revision 1.3's placed utilization is 52.6%, 0.1 points above the
   check's floor, because its gates removed cells from a netlist that keeps
