@@ -100,8 +100,9 @@ spill also takes the second entry when a strobe closes a row in the same
 cycle as a sample completes an entry. A sample entry that finds both full is
 dropped, ``adc_overflow`` pulses once for that row, and the rest of the row
 is dropped. The core side pads the row from the first lost entry on and
-flags it short. A row end that finds both full keeps its row number in a
-register and is written, before any later sample, as soon as there is room.
+flags it short. A row end that finds both full pulses ``adc_overflow`` and
+keeps its row number in a register, which is written before any later sample
+as soon as there is room.
 A newer row end replaces a waiting one, and the core side pads every row up
 to the row number that it sees.
 

@@ -204,7 +204,8 @@ always reaches calibration with exactly 64 samples:
 The ADC FIFO holds 64 entries of LANES samples (128 entries at LANES = 1),
 which is two rows at LANES = 1 and 2. When it is full an arriving sample is
 dropped and ``adc_fifo_overflow`` is flagged once for that row. The row that
-lost the sample is then short and is padded as above.
+lost the sample is then short and is padded as above. A row end that finds
+the FIFO full waits for room and is flagged in the same way.
 
 An overflow that loses 64 rows or more in a row loses whole frames without a
 mark, because the core side sees only row numbers. A frame can then hold
@@ -463,15 +464,15 @@ FRAME_END
   5            live labels after this sweep
   ============ ============================
 
-  ======== ==================================================================
+  ======== =====================================================================================
   Flag bit Set in the FRAME_END of frame *t* when
-  ======== ==================================================================
-  [0]      the ADC FIFO dropped a sample after the end of frame *t* - 1
+  ======== =====================================================================================
+  [0]      the ADC FIFO was full when a sample or a row end came, after the end of frame *t* - 1
   [1]      a crossing of frame *t* was left unlabelled for lack of labels
   [2]      a row of frame *t* was short and padded
   [3]      a row of frame *t* was long and cut
   [4]      the first entry of frame *t* waited for the sweep of frame *t* - 2
-  ======== ==================================================================
+  ======== =====================================================================================
 
   The same events set ``ERRORS[0]`` to ``ERRORS[3]``.
 
@@ -572,7 +573,8 @@ Where requests meet
 |                       | start of frame *t* + 2                                                  |
 +-----------------------+-------------------------------------------------------------------------+
 | ADC FIFO full         | The sample is dropped, ``ERRORS[0]`` and flag [0] are set, and the row  |
-|                       | is padded and flagged short                                             |
+|                       | is padded and flagged short. A row end that finds it full waits and     |
+|                       | sets them too                                                           |
 +-----------------------+-------------------------------------------------------------------------+
 | Output FIFO full      | The labeler takes no new entry and the pipeline behind it stalls. The   |
 |                       | ADC FIFO can then overflow, but the output FIFO never does.             |

@@ -348,15 +348,15 @@ of bubbles closed by this sweep and the live labels, which are the labels
 allocated up to the end of frame *t* less those freed by the sweeps up to and
 including that of frame *t*.
 
-============ ====================================================================================
+============ ==========================================================================================
 Flag         Set in the FRAME_END of frame *t* when
-============ ====================================================================================
-[0]          the ADC receiver dropped a sample between the ends of frames *t* - 1 and *t*
+============ ==========================================================================================
+[0]          the ADC FIFO was full for a sample or a row end between the ends of frames *t* - 1 and *t*
 [1]          a crossing of frame *t* was left unlabelled
 [2]          calibration marked a row of frame *t* as short
 [3]          calibration marked a row of frame *t* as long
 [4]          the first entry of frame *t* was held for the sweep of frame *t* - 2
-============ ====================================================================================
+============ ==========================================================================================
 
 Bubble record
 =============
