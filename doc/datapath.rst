@@ -88,9 +88,11 @@ The core side also counts the rows that the sequencer has started. A FIFO
 clear empties the FIFO, and the core side then pads every row started
 before the clear to its end without waiting for a later entry, so the last
 frame before a stop ends after a link soft reset too. A strobe that comes
-while the clear lasts reaches the link side when the clear ends. Its row
-then loses only the samples that arrived earlier, and is padded and flagged
-short.
+while the clear lasts is not passed to the link side, because the board's
+first samples could arrive before the clear ends and its row would then
+open late, with its samples in the wrong columns. The row is lost whole,
+and the core side pads it with the rows started before the clear and flags
+it short.
 
 Overflow
 --------

@@ -5,16 +5,16 @@ uses this patch.
 
 --- a/rtl/adc_rx.sv
 +++ b/rtl/adc_rx.sv
-@@ -77,7 +77,7 @@
+@@ -78,7 +78,7 @@
  
      clock_gate u_convert_gate (
          .clk     (core_clk),
--        .en      (!core_rst_n || soft_clear || convert_event || convert_deferred),
-+        .en      (soft_clear || convert_event || convert_deferred),
+-        .en      (!core_rst_n || soft_clear || convert_event),
++        .en      (soft_clear || convert_event),
          .test_en (test_en),
          .gclk    (convert_clk)
      );
-@@ -423,7 +423,7 @@
+@@ -419,7 +419,7 @@
      // Take the strobe's row number
      clock_gate u_row_number_gate (
          .clk     (link_clk),
@@ -23,7 +23,7 @@ uses this patch.
          .test_en (test_en),
          .gclk    (row_number_clk)
      );
-@@ -439,7 +439,7 @@
+@@ -435,7 +435,7 @@
      // Hold the last entry of a full row
      clock_gate u_hold_entry_gate (
          .clk     (link_clk),
@@ -32,7 +32,7 @@ uses this patch.
          .test_en (test_en),
          .gclk    (hold_entry_clk)
      );
-@@ -455,7 +455,7 @@
+@@ -451,7 +451,7 @@
      // Spill entry
      clock_gate u_spill_entry_gate (
          .clk     (link_clk),
@@ -41,7 +41,7 @@ uses this patch.
          .test_en (test_en),
          .gclk    (spill_entry_clk)
      );
-@@ -471,7 +471,7 @@
+@@ -467,7 +467,7 @@
      // Row number of the waiting close
      clock_gate u_close_waiting_gate (
          .clk     (link_clk),
@@ -50,7 +50,7 @@ uses this patch.
          .test_en (test_en),
          .gclk    (close_waiting_clk)
      );
-@@ -502,7 +502,7 @@
+@@ -498,7 +498,7 @@
  
          clock_gate u_fifo_entry_gate (
              .clk     (link_clk),
@@ -59,7 +59,7 @@ uses this patch.
              .test_en (test_en),
              .gclk    (fifo_entry_clk)
          );
-@@ -632,7 +632,7 @@
+@@ -628,7 +628,7 @@
      // superset of pop, because pop waits on the head entry's row compare.
      clock_gate u_align_gate (
          .clk     (core_clk),
@@ -68,7 +68,7 @@ uses this patch.
          .test_en (test_en),
          .gclk    (align_clk)
      );
-@@ -681,7 +681,7 @@
+@@ -677,7 +677,7 @@
      // Step the expected row
      clock_gate u_out_row_gate (
          .clk     (core_clk),
