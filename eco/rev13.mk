@@ -158,7 +158,7 @@ rev13-bench-survivors:
 # patch under tests/unmended/rev13 puts back the RTL before one mend, and
 # the run that holds the chip to that mend must fail at its check, and no
 # other run.
-REV13_UNMENDED ?= u1_close_dropped u2_record_behind_row u3_scan_out_copy u4_clear_rows_lost u5_stall_in_clear
+REV13_UNMENDED ?= u1_close_dropped u2_record_behind_row u3_scan_out_copy u4_clear_rows_lost u5_stall_in_clear u6_strobe_held
 REV13_SURVIVOR_RUN_u1_close_dropped = test=overflow
 REV13_SURVIVOR_ERROR_u1_close_dropped = BENCH ERROR: no FRAME_END of frame 1
 REV13_SURVIVOR_RUN_u2_record_behind_row = test=merge_free
@@ -169,6 +169,8 @@ REV13_SURVIVOR_RUN_u4_clear_rows_lost = test=overflow
 REV13_SURVIVOR_ERROR_u4_clear_rows_lost = BENCH ERROR: STATUS reads [0-9A-Fa-f]*, pipeline idle
 REV13_SURVIVOR_RUN_u5_stall_in_clear = test=resets
 REV13_SURVIVOR_ERROR_u5_stall_in_clear = BENCH ERROR: ERRORS 0014 after link soft reset 0
+REV13_SURVIVOR_RUN_u6_strobe_held = test=reset_sweep
+REV13_SURVIVOR_ERROR_u6_strobe_held = BENCH ERROR: offset [0-9-]*: row [0-9]* of frame [0-9]*, column [0-9]* carries receiver [0-9]*
 .PHONY: rev13-bench-unmended
 rev13-bench-unmended:
 	@status=0; for name in $(REV13_UNMENDED); do \
