@@ -45,7 +45,7 @@ rev13-mutant-proofs: $(REV13_SRC)/design.json
 # Layout: the spare base's settings on revision 1.3's netlist
 REV13_FLOW = $(REV13_BUILD)/flow
 REV13_FLOW_VARS = $(filter-out FLOW_BUILD=% NETLIST=%,$(SPARES_FLOW_VARS)) FLOW_BUILD=$(REV13_FLOW) \
-	NETLIST=$(REV13_SYNTH_DIR)/wmsp_chip.v SCAN_PORT_LEVELS=1 ANTENNA_ECO=1
+	NETLIST=$(REV13_SYNTH_DIR)/wmsp_chip.v SCAN_PORT_LEVELS=1 ANTENNA_ECO=1 ELECTRICAL_ECO=1
 REV13_MAKE = $(MAKE) --no-print-directory $(REV13_FLOW_VARS)
 
 .PHONY: rev13-place rev13-cts rev13-grt rev13-route rev13 rev13-views rev13-signoff-run rev13-checks \

@@ -18,8 +18,10 @@ CTS_INPUTS = $(PLACE_DB) $(BACKEND_TCL) flow/cts.tcl $(TIMING_INPUTS) $(PRE_CTS_
 GRT_INPUTS = $(FLOW_BUILD)/4_cts.sha256 $(BACKEND_TCL) flow/global_route.tcl \
 	$(TIMING_INPUTS) $(PRE_GLOBAL_ROUTE_TCL)
 ANTENNA_ECO ?=
+ELECTRICAL_ECO ?=
 ROUTE_INPUTS = $(FLOW_BUILD)/5_1_grt.sha256 $(BACKEND_TCL) flow/route.tcl $(TIMING_INPUTS) \
-	$(if $(ANTENNA_ECO),flow/route_def.tcl flow/antenna_pins.tcl flow/antenna_eco.tcl checks/views.tcl)
+	$(if $(ANTENNA_ECO),flow/route_def.tcl flow/antenna_pins.tcl flow/antenna_eco.tcl checks/views.tcl) \
+	$(if $(ELECTRICAL_ECO),flow/extract.tcl flow/electrical_pins.tcl flow/electrical_eco.tcl $(PNR_OPTIONS_TCL) $(EXTRACT_RULES))
 FINISH_INPUTS = $(FLOW_BUILD)/5_route.sha256 $(BACKEND_TCL) flow/finish.tcl flow/extract.tcl $(TIMING_INPUTS) \
 	$(PNR_OPTIONS_TCL) $(EXTRACT_RULES)
 GDS_INPUTS = $(FLOW_BUILD)/6_finish.sha256 flow/gds.py flow/fill.py
@@ -85,7 +87,32 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.sha256 $(FLOW_BUILD)/4_cts.odb
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.sha256 $(FLOW_BUILD)/5_1_grt.odb
 	$(call run_stage,route,5_route,$(PNR_WIDE))
 	@$(call STAGE_FIGURES,5_route)
+	$(if $(ELECTRICAL_ECO),$(call electrical_eco))
 	$(if $(ANTENNA_ECO),$(call antenna_eco))
+
+# Check slew and load at sign-off's extraction, constant nets included, and
+# give each driver of a net over a limit a stronger size in place
+ELECTRICAL_SETTINGS = ELECTRICAL_DIR=$(FLOW_BUILD)/electrical ELECTRICAL_LIST=$(FLOW_BUILD)/5_route_electrical.txt
+ELECTRICAL_AFTER = ELECTRICAL_DIR=$(FLOW_BUILD)/electrical_after ELECTRICAL_LIST=$(FLOW_BUILD)/5_route_electrical_after.txt
+define electrical_eco
+	@echo "flow: slew and load of the routed layout, log in $(FLOW_BUILD)/5_route_electrical.log"
+	@$(ELECTRICAL_SETTINGS) $(PNR) flow/electrical_pins.tcl > $(FLOW_BUILD)/5_route_electrical.log 2>&1 || \
+	    { tail -n 20 $(FLOW_BUILD)/5_route_electrical.log; exit 1; }
+	@grep '^electrical-pins:' $(FLOW_BUILD)/5_route_electrical.log
+	@if [ -s $(FLOW_BUILD)/5_route_electrical.txt ]; then \
+	    echo "flow: stronger drivers, log in $(FLOW_BUILD)/5_route_electrical_eco.log"; \
+	    cp $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route_before_electrical.odb; \
+	    $(ELECTRICAL_SETTINGS) $(PNR_WIDE) flow/electrical_eco.tcl > $(FLOW_BUILD)/5_route_electrical_eco.log 2>&1 || \
+	        { tail -n 20 $(FLOW_BUILD)/5_route_electrical_eco.log; exit 1; }; \
+	    grep -E '^electrical-eco:|DRT-0199' $(FLOW_BUILD)/5_route_electrical_eco.log | tail -n 6; \
+	    $(ELECTRICAL_AFTER) $(PNR) flow/electrical_pins.tcl > $(FLOW_BUILD)/5_route_electrical_after.log 2>&1 || \
+	        { tail -n 20 $(FLOW_BUILD)/5_route_electrical_after.log; exit 1; }; \
+	    grep '^electrical-pins:' $(FLOW_BUILD)/5_route_electrical_after.log; \
+	    if [ -s $(FLOW_BUILD)/5_route_electrical_after.txt ]; then \
+	        echo "flow: FAIL, pins over a slew or load limit after the stronger drivers"; exit 1; \
+	    fi; \
+	fi
+endef
 
 # Check the routed antennas as OpenROAD counts them, with the metal inside
 # the SRAM pins, and put a diode beside each pin over a ratio
