@@ -45,20 +45,20 @@ wmsp_125_rev12,synth_cells,42665
 wmsp_125_rev12,timed_endpoints,120901
 wmsp_125_rev12,wire_length_um,4.09784e+06
 wmsp_125_rev13,bench_frame_cycles,4473
-wmsp_125_rev13,cell_area_um2,902421
+wmsp_125_rev13,cell_area_um2,876359
 wmsp_125_rev13,core_area_um2,4.75611e+06
 wmsp_125_rev13,die_area_um2,8.80362e+06
-wmsp_125_rev13,excepted_endpoints,38836
+wmsp_125_rev13,excepted_endpoints,38824
 wmsp_125_rev13,exceptions,21
-wmsp_125_rev13,hold_slack_ns,0.05503
+wmsp_125_rev13,hold_slack_ns,0.083841
 wmsp_125_rev13,max_delays_ns,8
 wmsp_125_rev13,multicycles,5
 wmsp_125_rev13,period_ns,8
-wmsp_125_rev13,power_mw,22.151
-wmsp_125_rev13,setup_slack_ns,0.541585
-wmsp_125_rev13,synth_cells,30307
-wmsp_125_rev13,timed_endpoints,123275
-wmsp_125_rev13,wire_length_um,3.87247e+06
+wmsp_125_rev13,power_mw,21.1928
+wmsp_125_rev13,setup_slack_ns,0.487541
+wmsp_125_rev13,synth_cells,30244
+wmsp_125_rev13,timed_endpoints,123261
+wmsp_125_rev13,wire_length_um,3.86466e+06
 wmsp_125_spares,bench_frame_cycles,4473
 wmsp_125_spares,cell_area_um2,955282
 wmsp_125_spares,core_area_um2,4.75611e+06
