@@ -146,6 +146,7 @@ REV13_SURVIVOR_ERROR_s2_queue_xmax = BENCH ERROR checker: record word [0-9]* (pa
 REV13_SURVIVOR_ALSO_s2_queue_xmax = test=merge_free
 REV13_SURVIVOR_RUN_c96_flush_end = test=resets
 REV13_SURVIVOR_ERROR_c96_flush_end = BENCH ERROR: ERRORS 0005 after link soft reset 0
+REV13_SURVIVOR_ALSO_c96_flush_end = test=reset_sweep
 REV13_SURVIVOR_RUN_s5_row_short = test=row_errors
 REV13_SURVIVOR_ERROR_s5_row_short = BENCH ERROR
 .PHONY: rev13-bench-survivors
@@ -169,6 +170,7 @@ REV13_SURVIVOR_RUN_u4_clear_rows_lost = test=overflow
 REV13_SURVIVOR_ERROR_u4_clear_rows_lost = BENCH ERROR: STATUS reads [0-9A-Fa-f]*, pipeline idle
 REV13_SURVIVOR_RUN_u5_stall_in_clear = test=resets
 REV13_SURVIVOR_ERROR_u5_stall_in_clear = BENCH ERROR: ERRORS 0014 after link soft reset 0
+REV13_SURVIVOR_ALSO_u5_stall_in_clear = test=reset_sweep
 REV13_SURVIVOR_RUN_u6_strobe_held = test=reset_sweep
 REV13_SURVIVOR_ERROR_u6_strobe_held = BENCH ERROR: offset [0-9-]*: row [0-9]* of frame [0-9]*, column [0-9]* carries receiver [0-9]*
 .PHONY: rev13-bench-unmended
