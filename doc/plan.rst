@@ -1429,14 +1429,15 @@ the flops without a clock. It is on 166 of the 282 gates: all 135 of
 ``sequencer``, 4 of the 10 of ``spi_regs`` and 2 of the 4 of
 ``labeler_free``. ``make rev13-reset-term-cost`` synthesizes the copy again
 without it (``eco/rev13_reset_term_study.patch``, used by no layout) beside
-the copy's own synthesis. On the RTL of commit 397289c the term costs 218
-standard cells and 1,434 um2, 0.23% of the 616,165 um2 of standard cells
-(174 logic cells and 44 buffers). After the reset it is constant, so on the
-workload its cells switch only with the enables that they pass on. At the
-average of the logic cells without a unit name in sign-off's instance power
-of revision 1.3 (0.645 mW over 19,527 cells, ``make rev13-power-units`` in
-run Q11) that is about 0.007 mW of the 22.15 mW, an estimate and not a
-measurement. While a domain's reset is low
+the copy's own synthesis. On the RTL of commit 4478b84 the two differ by
+115 standard cells and 621 um2, 0.10% of the 615,636 um2 of standard cells.
+The copy with the term has 148 more buffers and 33 fewer logic cells, so
+the figure is a net one and holds the spread between two syntheses. After
+the reset the term is constant, so on the workload its cells switch only
+with the enables that they pass on. At the average of the logic cells
+without a unit name in sign-off's instance power of revision 1.3 (0.685 mW
+over 20,096 cells, ``make rev13-power-units`` in run Q13) that is about
+0.004 mW of the 21.2 mW, an estimate and not a measurement. While a domain's reset is low
 the gated banks are clocked in every cycle, as ungated flops would be. The
 term is kept for this release, because removing it would change the RTL,
 the mutation draw and the layout; it is a candidate for the next revision of
@@ -1453,7 +1454,7 @@ unit:
 ============== ===== ====== ======================================== ==========
 Unit           Gates Flops  Banks                                    Saving
 ============== ===== ====== ======================================== ==========
-``adc_rx``     135   2,791  128 FIFO entries of 21 bits (0.30% of    13.79 mW
+``adc_rx``     135   2,790  128 FIFO entries of 21 bits (0.30% of    13.79 mW
                             link cycles each), row, hold, spill,
                             waiting row end and read-side state
 ``labeler``    68    1,705  line buffer in 32 pairs of columns,      9.98 mW
@@ -1475,7 +1476,7 @@ SRAM wrappers  17    736    read capture of each port, loaded one    4.37 mW
 ``out_tx``     10    194    four queue entries, pointers, void       0.93 mW
                             counter and address
 ``sequencer``  4     93     configuration, step, tail, row           0.56 mW
-All            282   7,467                                           41.6 mW
+All            282   7,466                                           41.6 mW
 ============== ===== ====== ======================================== ==========
 
 Units that idle between steps or frames are gated whole by their banks'
@@ -1488,7 +1489,7 @@ ungated flops that the bank gates leave running.
 The formula is an upper bound, because it counts the whole tree share of
 every stopped flop, while the tree above the gates keeps running. The goal
 of 50 mW asks for 12.7 mW, so even half of the estimate leaves 8 mW of
-margin. The banks left ungated hold 728 of the 8,181 flops: the
+margin. The banks left ungated hold 728 of the 8,194 flops: the
 synchronizers and the clock block with its status level ages, the port
 flops, pipeline stages and counters that load in nearly every cycle, the
 ADC write pointer, the calibration queue's pointers and the output writer's

@@ -55,6 +55,8 @@ R10  8ee2d40  1     release   +0.418   0.000    +0.045   --       0     0.812 mm
 Q9   397289c  1     sign-off  +0.542   0.000    +0.055   --       0     0.814 mm2, 52.6%       rev13-clears.rst, FIFO clears mended, at the release bars, mutants 25 of 30 and record failed
 Q10  fba720c  1     sign-off  +0.542   0.000    +0.055   --       0     0.814 mm2, 52.6%       rev13-clears.rst, Q9's layout with --record, record renewed, SIGNOFF OPEN
 Q11  7638438  1     sign-off  +0.542   0.000    +0.055   --       0     0.814 mm2, 52.6%       rev13-clears.rst, Q9's layout at the release bars, only mutants failed (25 of 30)
+Q12  4478b84  1     sign-off  +0.488   0.000    +0.084   --       0     0.814 mm2, 52.6%       rev13-strobe.rst, strobe in a clear mended, --record, record renewed, electrical failed (mux select slew)
+Q13  250c7a8  1     sign-off  +0.488   0.000    +0.084   --       0     0.814 mm2, 52.6%       rev13-strobe.rst, slew and load ECO, at the release bars, only mutants failed (25 of 30)
 ==== ======== ===== ========= ======== ======== ======== ======== ===== ===================== ==============================
 
 Commands of a placement run, from the project's root (build/ is a link to a

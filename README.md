@@ -11,7 +11,7 @@ the core clock at 118 MHz. The 125 MHz grade is revision 1.1 laid out again at
 8.0 ns in the same outline and pad ring ([grade/](grade/README.rst)), the spare
 base is that grade with a fabric of spare cells and decap cells, and revision
 1.2 is a metal-only change of the spare base ([eco/](eco/README.rst)).
-Revision 1.3 keeps revision 1.2's registers, puts clock gates on 7,467 of
+Revision 1.3 keeps revision 1.2's registers, puts clock gates on 7,466 of
 its flops and mends four faults of the earlier revisions. It is laid out
 again like the spare base and draws a third of revision 1.2's power. It is the newest
 revision, and it is not signed off: its mutation check misses the bar by
@@ -36,27 +36,32 @@ mends four faults that the released revisions keep
 - after a FIFO clear the ADC receiver pads every row started before it, so
   the last frame before a stop ends after a link soft reset.
 
-Its output writer also raises no `out_stall` while a clear holds a word.
-The bench holds the chip to each mend, and `make rev13-bench-unmended`
-shows each check failing with its mend taken out
-([runs/rev13-faults.rst](runs/rev13-faults.rst),
-[runs/rev13-clears.rst](runs/rev13-clears.rst)).
+Its output writer also raises no `out_stall` while a clear holds a word,
+and its ADC receiver loses the row of a strobe that meets a clear whole,
+padded and flagged, so that no row opens after the board's first samples
+and moves them to other columns. The bench holds the chip to each mend, and
+`make rev13-bench-unmended` shows each check failing with its mend taken
+out ([runs/rev13-faults.rst](runs/rev13-faults.rst),
+[runs/rev13-clears.rst](runs/rev13-clears.rst),
+[runs/rev13-strobe.rst](runs/rev13-strobe.rst)).
 
-Its latest layout holds the mends of the FIFO clears (commit 397289c). Run
-Q9 (`make rev13-signoff SIGNOFF_FLAGS=--release`, with the pending row
-taken off to try it again) passed 29 checks and failed the mutation bar
-(25 of 30, where 26 are asked) and the record, which the new layout had
-moved. A new survivor of its control draw led to a stronger check in the
-bench (commit fba720c). Run Q10 (`--record`) renewed the record and ended
-SIGNOFF OPEN with only the mutation bar open, and run Q11 (`--release`,
-commit 7638438) ended SIGNOFF FAIL on the mutation bar alone, with 30
-checks passed. Every project check passed on the layout. The mutation
+Its latest layout holds the mend of the strobe in a clear (commit
+4478b84). Run Q12 (`make rev13-signoff-run SIGNOFF_FLAGS=--record`)
+renewed the record and failed the electrical check on the select net of
+the group clock muxes, whose constant the flow's repairs could not see, so
+the route stage of revision 1.3 now ends with a slew and load ECO on the
+routed layout (commit ab96208). Run Q13 (`make rev13-signoff
+SIGNOFF_FLAGS=--release`, commit 250c7a8) ended SIGNOFF FAIL on the
+mutation bar alone, with 30 checks passed and the record among them.
+Every project check passed on the layout, the two bench copies that also
+fail the new sweep once they listed it and were run again (commit
+dfdaba9). The mutation
 check's five survivors change no output in functional operation: four are
 equal by the project's equivalence runs (9 given the reset protocol, 10
 with `test_mode` held low, 19 and 20), and one (5) is a flag that no row end
-ever reaches, by reading the RTL. Sign-off decides none of the five, and Q9
-and Q11 tried the bar again with the same result, so revision 1.3 and
-release 1.4 are not signed off. Release 1.3 (below) stays the newest
+ever reaches, by reading the RTL. Sign-off decides none of the five, and
+Q9, Q11 and Q13 tried the bar again with the same result, so revision 1.3
+and release 1.4 are not signed off. Release 1.3 (below) stays the newest
 signed-off release.
 
 Release run R10 (commit 8ee2d40, [runs/signoff-R10.txt](runs/signoff-R10.txt))
@@ -71,30 +76,30 @@ parasitics, every final DEF has the checksum of the earlier builds
 byte-identical. Make ended with exit status 2 for revision 1.3's sign-off
 alone.
 
-| target | specification | revision 1.3 (Q11) | revision 1.2 (R7) |
+| target | specification | revision 1.3 (Q13) | revision 1.2 (R7) |
 | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | at release (Q11): FAIL, 30 passed, mutants failed; record renewed (Q10); at release (Q9): FAIL, 29 passed, mutants and record failed | SIGNOFF PASS at release (R7, R8, R9, R10) |
-| functional power, dense workload, 125 MHz | <= 50.0 mW (goal of revision 1.3) | 22.15 mW | 62.65 mW |
-| setup, every mode, slow corner, 5% OCV | slack >= 0 at 8.0 ns | +0.542 ns | +0.199 ns |
-| hold, every mode, every corner | slack >= 0 | +0.055 ns (fast corner) | +0.047 ns |
-| flow against sign-off | within 0.05 ns | routed stage within 0.024 ns on the ten worst setup and ten worst hold endpoints; all 106,192 hold endpoints pass with the flow's parasitics | timing round within 0.008 ns |
+| sign-off | SIGNOFF PASS | at release (Q13): FAIL, 30 passed, mutants failed; record renewed (Q12, which failed electrical before the ECO) | SIGNOFF PASS at release (R7, R8, R9, R10) |
+| functional power, dense workload, 125 MHz | <= 50.0 mW (goal of revision 1.3) | 21.20 mW | 62.65 mW |
+| setup, every mode, slow corner, 5% OCV | slack >= 0 at 8.0 ns | +0.488 ns | +0.199 ns |
+| hold, every mode, every corner | slack >= 0 | +0.084 ns (fast corner) | +0.047 ns |
+| flow against sign-off | within 0.05 ns | routed stage within 0.019 ns on the ten worst setup and ten worst hold endpoints; all 106,184 hold endpoints pass with the flow's parasitics | timing round within 0.008 ns |
 | pins and outline | release 1.0's ports, pins, pin order and outline | frozen check passed | unchanged |
 | frame time, dense 10 kHz workload | <= 11,800 cycles | 4,473 cycles; longest sweep of the 10 kHz speckle 5,140 cycles | 4,473 cycles |
-| core_clk insertion and skew, slow | <= 3.5 ns, <= 0.6 ns | 3.108 ns, 0.256 ns at the slow corner's parasitics; SRAM to capture flops 0.128 ns | 3.070 ns, 0.221 ns (R10); 0.076 ns |
-| clock slew, every corner and mode | <= 0.25 ns | 0.219 ns slow, 0.140 ns typical, 0.113 ns fast | 0.225 ns slow, 0.178 ns typical, 0.146 ns fast (R10) |
-| clock gates | every bank worth a gate, with its scan enable | 282 bank gates and the out_clk gate, 7,467 flops behind them, 3,046 tree buffers | the out_clk gate, 1,616 tree buffers |
-| utilization | 53% at RTL freeze | 52.6% placed, 54.5% routed, in release 1.0's outline | 54.7%, 55.6% |
-| static IR drop, functional workload | <= 1.6% at its own power | 0.164% (VDD 1.96 mV), VSS 0.125% | 0.41% (VDD 4.86 mV), VSS 0.28% |
-| static IR drop, random-fill shift | <= 2% at 1.25 times its power | 0.36% | 0.42% (65.43 mW) |
-| hold buffers | < 10% of cell area | 2.30% | 1.93% |
-| shift group balance | no group over 30% | 24.8% to 25.2% | 24.1% to 25.9% |
-| scan, capture, BIST and reset on the final netlist | every chain, one capture per group, BIST and reset pass | chains of 2057/2065/2029/2037; all pass | all pass |
-| spare cells and decap | as the spare base | 59 groups, 1,534 cells; 162,607 decap cells | as the spare base |
+| core_clk insertion and skew, slow | <= 3.5 ns, <= 0.6 ns | 2.953 ns, 0.240 ns at the slow corner's parasitics; SRAM to capture flops 0.110 ns | 3.070 ns, 0.221 ns (R10); 0.076 ns |
+| clock slew, every corner and mode | <= 0.25 ns | 0.219 ns slow, 0.140 ns typical, 0.099 ns fast | 0.225 ns slow, 0.178 ns typical, 0.146 ns fast (R10) |
+| clock gates | every bank worth a gate, with its scan enable | 282 bank gates and the out_clk gate, 7,466 flops behind them, 2,359 tree buffers | the out_clk gate, 1,616 tree buffers |
+| utilization | 53% at RTL freeze | 52.6% placed, 53.9% routed, in release 1.0's outline | 54.7%, 55.6% |
+| static IR drop, functional workload | <= 1.6% at its own power | 0.244% (VDD 2.93 mV), VSS 0.142% | 0.41% (VDD 4.86 mV), VSS 0.28% |
+| static IR drop, random-fill shift | <= 2% at 1.25 times its power | 0.46% | 0.42% (65.43 mW) |
+| hold buffers | < 10% of cell area | 2.10% | 1.93% |
+| shift group balance | no group over 30% | 24.9% to 25.1% | 24.1% to 25.9% |
+| scan, capture, BIST and reset on the final netlist | every chain, one capture per group, BIST and reset pass | chains of 2049/2056/2037/2045; all pass | all pass |
+| spare cells and decap | as the spare base | 59 groups, 1,534 cells; 164,657 decap cells | as the spare base |
 | coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.24% lines, 97.78% branches; 25 of 30 (missed; pending), 18 of 20 | 99.25%, 97.76%; 28 of 30, 14 of 20 |
 
-Every figure of the revision 1.3 column is run Q11's at commit 7638438, or
-the project's checks in that run, on the layout of commit 397289c; Q9 and
-Q10 gave the same sign-off figures on the same final DEF. The revision 1.2 column is run
+Every figure of the revision 1.3 column is run Q13's at commit 250c7a8, or
+the project's checks in that run, on the layout of commit ab96208 (final
+DEF sha256 `110e8c4f`). The revision 1.2 column is run
 R7's, which R8, R9 and R10 repeated, except its clock figures, which are
 R10's at each corner's own parasitics.
 
@@ -169,33 +174,45 @@ Closed:
   end left that frame open, and a clear set `ERRORS[4]` with no word waiting
   for room (commits 397289c and fba720c, runs Q9 to Q11;
   [runs/rev13-clears.rst](runs/rev13-clears.rst)).
+- Revision 1.3's strobe in a FIFO clear: its row opened after the board's
+  first samples, which moved the samples it kept to lower columns. The row
+  is now lost whole and padded (commits 4478b84 and 5f90140, runs Q12 and
+  Q13; [runs/rev13-strobe.rst](runs/rev13-strobe.rst)).
+- Revision 1.3's slew and load: the route stage's ECO gives the drivers of
+  nets over a limit, constant nets included, a stronger size in place, and
+  the electrical check passed in Q13 (commit ab96208).
 - The clock tree and clock slew checks, the hand-off views and the
   worst-path report read each corner's own parasitics (commit ac1a00c). In
   release run R10, at the slow corner, release 1.0 and revision 1.1 have
   2.836 ns insertion and 0.160 ns skew, the 125 MHz grade 2.761 ns and
   0.137 ns, the spare base 3.063 ns and 0.215 ns, revision 1.2 3.070 ns and
   0.221 ns, and revision 1.3's layout of that time 3.319 ns and 0.279 ns,
-  all within the limits (its layout of commit 397289c: 3.108 ns and
-  0.256 ns in Q11).
+  all within the limits (its layout of commit ab96208: 2.953 ns and
+  0.240 ns in Q13).
 
 Open:
 
 - Release 1.4: its release runs R8 (commit 8a3d498) and R9 (commit
   6d28c6b) signed off five of the six layouts and failed revision 1.3 on
   its mutation bar alone, and revision 1.3's later layouts fail the same bar
-  in Q7, in release run R10 (commit 8ee2d40), and in Q9 and Q11, so
+  in Q7, in release run R10 (commit 8ee2d40), and in Q9, Q11 and Q13, so
   release 1.4 and revision 1.3 are not signed off. No release run has been
   made since the mends of the FIFO clears.
 - The released revisions (release 1.0, revision 1.1, the 125 MHz grade, the
   spare base and revision 1.2) keep the four faults that revision 1.3
   mends; the integration notes give the workarounds.
-- On revision 1.3 a strobe that meets a FIFO clear opens its row after the
-  clear, so that row's earlier samples are dropped and it is padded and
-  flagged short. No bench run places a reset on a strobe.
-- Revision 1.3's slow-corner clock insertion is 3.108 ns at the slow
-  corner's own parasitics, 0.392 ns under the 3.5 ns limit, and its tree
-  took 3,046 buffers where the layout before the last mends took 2,678,
-  which raised the power by 0.89 mW.
+- On revision 1.3 a strobe that meets a FIFO clear loses its row, also
+  late in the clear, where the held strobe of commit 397289c crossed soon
+  enough to keep it (offsets 7 to 10 of the sweep). The interface allows
+  the loss, and the row is padded and flagged.
+- The sweep of link soft resets over a strobe runs at LANES 1, one seed and
+  the bench's clocks (125 MHz core, 100 MHz link), and each offset meets the
+  link clock at one phase. The row before the reset row never reaches the
+  port in it, because the clear drops its packet, so that row's padding is
+  seen only in `ERRORS`.
+- The slew and load ECO runs on revision 1.3's layout alone. The other
+  layouts' flows have the same blind spot for constant nets, and their
+  layouts passed the electrical check in release run R10.
 - Revision 1.3's mutation check catches 25 of 30, where 26 are asked, and
   stands in `signoff/pending` as a 'tool:' row, so revision 1.3 cannot pass
   at the release bars ([runs/mutants-rev13.rst](runs/mutants-rev13.rst)).
@@ -211,18 +228,18 @@ Open:
   end is written to entry 7; that rests on reading the RTL, and its
   equivalence run is undecided. The runs of survivor 19 on the whole
   labeler and of survivor 5 stay in the list as misses, so that target
-  ends with two failed runs. On the copy with the mends of the FIFO
-  clears it ended with three, since the control c105r13 ran out of its
-  600 s budget on a loaded machine; run alone, it came out different in
-  451 s ([runs/rev13-clears.rst](runs/rev13-clears.rst)).
+  ends with two failed runs. On the copy of commit 4478b84 it ended with
+  three, since the control c105r13 ran out of its 600 s budget on a loaded
+  machine; run alone, it came out different in 459 s
+  ([runs/rev13-strobe.rst](runs/rev13-strobe.rst)).
 - Release 1.0's locked bench does not reach survivor 2's queue bit either
   (its change on release 1.0's RTL passes all twelve locked runs); the
   locked bench is not changed.
 - Every gate enable of `adc_rx`, `calib`, `out_tx` and `sequencer`, and
   some of `spi_regs` and `labeler_free` (166 of 282), ORs in its domain's
-  reset for the two-state simulator: 218 cells and 1,434 um2 by
-  `make rev13-reset-term-cost` on the RTL of commit 397289c, about
-  0.007 mW on the workload by estimate, and the gated banks clock through
+  reset for the two-state simulator: 115 cells and 621 um2 net by
+  `make rev13-reset-term-cost` on the RTL of commit 4478b84, about
+  0.004 mW on the workload by estimate, and the gated banks clock through
   reset. It is a candidate for the next
   revision of the RTL ([doc/plan.rst](doc/plan.rst), Banks).
 - Revision 1.3's placed utilization is 52.6%, 0.1 points above the
