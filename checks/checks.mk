@@ -13,11 +13,13 @@ export FLOW_BUILD CHECK_BUILD
 
 .PHONY: checks checks-selftest
 checks: check-scan check-bist check-xprop check-xprop-netlist check-utilization check-clock-tree \
-	check-hold-buffers check-shift-groups check-ir-shift check-clock-slew check-signal-layers check-scan-capture
+	check-hold-buffers check-shift-groups check-ir-shift check-clock-slew check-signal-layers check-scan-capture \
+	check-fill-rules check-drc-windows
 checks-selftest: check-scan-selftest check-bist-selftest check-xprop-selftest \
 	check-utilization-selftest check-clock-tree-selftest check-hold-buffers-selftest \
 	check-shift-groups-selftest check-ir-shift-selftest check-clock-slew-selftest check-signal-layers-selftest \
-	check-scan-capture-selftest check-scan-map-selftest
+	check-scan-capture-selftest check-scan-map-selftest check-fill-rules-selftest \
+	check-drc-windows-selftest
 
 # Pass a selftest only when the check fails on its bad input with the
 # expected line
@@ -110,6 +112,8 @@ check-ir-shift:
 	$(call openroad_check,IR_DEF=$(CHECK_FINAL_DEF) IR_SPEF=$(CHECK_SPEF) IR_SDC=constraints/wmsp_shift.sdc \
 	    IR_OUT=$(CHECK_BUILD)/ir_shift,ir_shift.tcl,ir-shift)
 
+# The layout's sign-off run, whose name selects its DRC windows
+CHECK_SIGNOFF_RUN ?= build/signoff/wmsp
 check-clock-slew: check-corner-spefs
 	@$(if $(CHECK_SLEW_SDCS),SLEW_SDCS="$(CHECK_SLEW_SDCS)") SLEW_DEF=$(CHECK_FINAL_DEF) SLEW_SPEF_TYP=$(CHECK_SPEF) \
 	    SLEW_SPEF_SLOW=$(CHECK_SPEF_SLOW) SLEW_SPEF_FAST=$(CHECK_SPEF_FAST) checks/clock_slew.sh
@@ -181,3 +185,44 @@ check-signal-layers-selftest:
 	$(call expect_failure,check-signal-layers,\
 	    python3 checks/signal_layers.py $(CHECK_CASES)/signal_layers_bad.def,\
 	    ^signal-layers: FAIL)
+
+# Fill of the finished GDS against the kit's filler rules among fill shapes
+CHECK_GDS ?= $(FLOW_BUILD)/final.gds
+.PHONY: check-fill-rules check-fill-rules-selftest
+check-fill-rules:
+	@mkdir -p $(CHECK_BUILD)
+	@python3 checks/fill_rules.py $(CHECK_GDS) $(CHECK_BUILD)/fill_rules_markers.txt > $(CHECK_BUILD)/fill-rules.log 2>&1; \
+	    status=$$?; grep '^fill-rules:' $(CHECK_BUILD)/fill-rules.log | grep -v '      0  ' || tail -n 5 $(CHECK_BUILD)/fill-rules.log; \
+	    exit $$status
+
+# See the check fail on fill squares 0.40 um apart and on two that meet at a corner
+check-fill-rules-selftest:
+	@mkdir -p $(CHECK_BUILD)/selftest
+	@python3 $(CHECK_CASES)/fill_close.py $(CHECK_BUILD)/selftest/fill_close.gds
+	$(call expect_failure,check-fill-rules,\
+	    python3 checks/fill_rules.py $(CHECK_BUILD)/selftest/fill_close.gds,\
+	    ^fill-rules: +M2Fil.b +1 )
+	@grep -q '^fill-rules: *M3Fil.b *2 ' $(CHECK_BUILD)/selftest/check-fill-rules.log || \
+	    { echo "check-fill-rules-selftest: FAIL, the squares that meet at a corner passed"; exit 1; }
+	@echo "check-fill-rules-selftest: PASS, the squares that meet at a corner failed too"
+
+# The kit's main and maximal decks on windows of the finished GDS, at the
+# places that checks/drc_windows.txt lists for the layout's sign-off name
+CHECK_WINDOWS_NAME ?= $(notdir $(CHECK_SIGNOFF_RUN))
+.PHONY: check-drc-windows check-drc-windows-selftest
+check-drc-windows:
+	@mkdir -p $(CHECK_BUILD)
+	@python3 checks/drc_windows.py $(CHECK_GDS) checks/drc_windows.txt $(CHECK_WINDOWS_NAME) \
+	    $(CHECK_BUILD)/drc_windows 4 > $(CHECK_BUILD)/drc-windows.log 2>&1; \
+	    status=$$?; grep '^drc-windows:' $(CHECK_BUILD)/drc-windows.log || tail -n 5 $(CHECK_BUILD)/drc-windows.log; \
+	    exit $$status
+
+# See the decks fail a window on fill squares 0.40 um apart
+check-drc-windows-selftest:
+	@mkdir -p $(CHECK_BUILD)/selftest
+	@python3 $(CHECK_CASES)/fill_close.py $(CHECK_BUILD)/selftest/fill_close.gds
+	@echo "selftest 22.2 1.0" > $(CHECK_BUILD)/selftest/drc_windows.txt
+	$(call expect_failure,check-drc-windows,\
+	    python3 checks/drc_windows.py $(CHECK_BUILD)/selftest/fill_close.gds $(CHECK_BUILD)/selftest/drc_windows.txt \
+	    selftest $(CHECK_BUILD)/selftest/drc_windows,\
+	    ^drc-windows: +window 0 .*FAIL.*M2Fil.b 1)

@@ -147,7 +147,7 @@ eco-signoff-run: $(ECO_SYNTH_DIR)/wmsp_chip.v $(ECO_SRC)/design.json
 # the release stages in the ECO folder.
 eco-checks: $(ECO_FLOW)/chains.csv
 	@status=0; $(MAKE) eco-chain-map || status=1; \
-	    $(MAKE) -k checks FLOW_BUILD=$(ECO_FLOW) CHECK_BUILD=$(ECO_BUILD)/checks \
+	    $(MAKE) -k checks CHECK_SIGNOFF_RUN=build/signoff/wmsp_rev11 FLOW_BUILD=$(ECO_FLOW) CHECK_BUILD=$(ECO_BUILD)/checks \
 	    CHECK_PLACED_DEF=$(FLOW_BUILD)/3_place.def XPROP_FILE_LIST=$(ECO_SRC)/wmsp.f || status=1; \
 	    exit $$status
 

@@ -174,7 +174,7 @@ rev12-signoff-run: $(REV12_SYNTH_DIR)/wmsp_chip.v $(REV12_SRC)/design.json
 # The checks' own sub-make takes the revision 1.2 layout as its flow folder,
 # and must build nothing there
 rev12-checks: $(REV12_FLOW)/chains.csv
-	@$(REV12_CHECK_MAKE) -k checks CHECK_BUILD=$(REV12_BUILD)/checks \
+	@$(REV12_CHECK_MAKE) -k checks CHECK_SIGNOFF_RUN=build/signoff/wmsp_125_rev12 CHECK_BUILD=$(REV12_BUILD)/checks \
 	    CHECK_PLACED_DEF=$(SPARES_FLOW)/3_place.def XPROP_FILE_LIST=$(REV12_SRC)/wmsp.f
 
 # Hold of every endpoint with the finish stage's parasitics beside sign-off's

@@ -77,7 +77,7 @@ rev13-signoff-run: $(REV13_SRC)/design.json $(REV13_SYNTH_DIR)/wmsp_chip.v
 	    --out build/signoff/wmsp_125_rev13 $(SIGNOFF_FLAGS)
 
 rev13-checks:
-	@$(REV13_MAKE) -k checks CHECK_BUILD=$(REV13_BUILD)/checks XPROP_FILE_LIST=$(REV13_SRC)/wmsp.f
+	@$(REV13_MAKE) -k checks CHECK_SIGNOFF_RUN=build/signoff/wmsp_125_rev13 CHECK_BUILD=$(REV13_BUILD)/checks XPROP_FILE_LIST=$(REV13_SRC)/wmsp.f
 
 # See the capture check fail on a clock gate stuck open
 .PHONY: rev13-checks-selftest

@@ -61,29 +61,24 @@ def shifted(shapes, dy):
     return [(number, datatype, x0, y0 + dy, x1, y1 + dy) for number, datatype, x0, y0, x1, y1 in shapes]
 
 
-def place_fill(layout, top, region, cell, footprint, step=None, spacing=0.0):
+def place_fill(layout, top, region, cell, footprint):
     """Fill a region with a cell and move the result into the top cell as plain shapes.
 
-    The footprint must fit the region. Tiles repeat at the step (the footprint
-    size by default), and what is returned for the next pass keeps the spacing
-    from them.
+    Tiles repeat at the footprint's size, and each footprint lies inside the
+    region. The fill splits a large polygon into parts and lines its tiles up
+    in each part alone, so two footprints can meet where parts meet, but they
+    never overlap.
     """
-    if step is None:
-        step = (footprint.width() * layout.dbu, footprint.height() * layout.dbu)
     holder = layout.create_cell(cell.name + "_PLACED")
-    remaining = db.Region()
-    untouched = db.Region()
-    margin = db.Vector(um(spacing, layout), um(spacing, layout))
     holder.fill_region(region, cell.cell_index(), footprint,
-                       db.Vector(um(step[0], layout), 0), db.Vector(0, um(step[1], layout)),
-                       None, remaining, margin, untouched, db.Box())
+                       db.Vector(footprint.width(), 0), db.Vector(0, footprint.height()),
+                       None, None, db.Vector(), None, db.Box())
     holder.flatten(True)
     for layer_index in layout.layer_indexes():
         top.shapes(layer_index).insert(holder.shapes(layer_index))
+    placed = [(layer_index, db.Region(holder.shapes(layer_index))) for layer_index in layout.layer_indexes()]
     holder.delete()
-
-    # Return the parts left beside the tiles and the polygons too small for any
-    return remaining + untouched
+    return placed
 
 
 def layer_region(layout, top, number, datatypes):
@@ -143,14 +138,30 @@ def add_fill(layout, top, note):
 
     # Fill each metal clear of its own shapes, the pads and, below Metal5,
     # the macros
+    # A tile's footprint is the tile with half its pass's spacing on every
+    # side, and the footprints of a layer's passes never overlap, so no two
+    # tiles stand closer than their two margins together, wherever the fill's
+    # parts meet: 0.6 um on Metal1 to Metal5 against the 0.42 um of the filler
+    # space rule MnFil.b, and 3.2 um on the top metals against 3.0 um.
+    # Shrinking the footprint back to the tile keeps the spacing to the metal,
+    # pads and macros.
     for name, number, spacing, passes in METALS:
         metal = layer_region(layout, top, number, (DRAWING, PIN))
         keepout = blocks if name in OVER_MACROS else blocks + macros
-        free = (inner - keepout - metal.sized(um(spacing, layout))).merged()
+        taken = db.Region()
         for width, height, pitch_x, pitch_y in passes:
+            margin_x = (pitch_x - width) / 2
+            margin_y = (pitch_y - height) / 2
+            dx, dy = um(margin_x, layout), um(margin_y, layout)
+            free = (inner.sized(dx, dy, 2) - keepout.sized(-dx, -dy, 2)
+                    - metal.sized(um(spacing - margin_x, layout), um(spacing - margin_y, layout), 2) - taken).merged()
             cell, box = fill_cell(layout, f"FILL_{name}_{width:g}x{height:g}",
-                                  [(number, FILLER, 0.0, 0.0, width, height)], width, height)
-            free = place_fill(layout, top, free, cell, box, (pitch_x, pitch_y), min(pitch_x - width, pitch_y - height))
+                                  [(number, FILLER, margin_x, margin_y, margin_x + width, margin_y + height)],
+                                  pitch_x, pitch_y)
+            for layer_index, tiles in place_fill(layout, top, free, cell, box):
+                if layout.get_info(layer_index).layer == number:
+                    taken += tiles.sized(dx, dy, 2)
+            taken.merge()
             note(f"{name} fill with boxes of {width:g} x {height:g} um")
 
     # Remove the fill cells, whose shapes now stand in the top cell

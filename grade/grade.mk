@@ -76,7 +76,7 @@ grade-signoff-run: $(GRADE_SRC)/design.json $(GRADE_SYNTH_DIR)/wmsp_chip.v
 
 # The checks' own sub-make takes the grade's layout as its flow folder
 grade-checks:
-	@$(GRADE_MAKE) -k checks CHECK_BUILD=$(GRADE_BUILD)/checks XPROP_FILE_LIST=$(ECO_SRC)/wmsp.f
+	@$(GRADE_MAKE) -k checks CHECK_SIGNOFF_RUN=build/signoff/wmsp_125 CHECK_BUILD=$(GRADE_BUILD)/checks XPROP_FILE_LIST=$(ECO_SRC)/wmsp.f
 
 grade-ir-maps:
 	@$(GRADE_MAKE) ir-maps HANDOFF_LAYOUT=$(GRADE_FLOW) IR_FUNC_POWER=build/signoff/wmsp_125/power/instances.tsv \

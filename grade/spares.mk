@@ -34,7 +34,7 @@ spares-signoff-run: $(GRADE_SRC)/design.json $(GRADE_SYNTH_DIR)/wmsp_chip.v
 	    -D spares=$(SPARES_BUILD) --out build/signoff/wmsp_125_spares $(SIGNOFF_FLAGS)
 
 spares-checks:
-	@$(SPARES_MAKE) -k checks CHECK_BUILD=$(SPARES_BUILD)/checks XPROP_FILE_LIST=$(ECO_SRC)/wmsp.f
+	@$(SPARES_MAKE) -k checks CHECK_SIGNOFF_RUN=build/signoff/wmsp_125_spares CHECK_BUILD=$(SPARES_BUILD)/checks XPROP_FILE_LIST=$(ECO_SRC)/wmsp.f
 
 spares-ir-maps:
 	@$(SPARES_MAKE) ir-maps HANDOFF_LAYOUT=$(SPARES_FLOW) \
