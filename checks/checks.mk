@@ -112,11 +112,20 @@ check-ir-shift:
 	$(call openroad_check,IR_DEF=$(CHECK_FINAL_DEF) IR_SPEF=$(CHECK_SPEF) IR_SDC=constraints/wmsp_shift.sdc \
 	    IR_OUT=$(CHECK_BUILD)/ir_shift,ir_shift.tcl,ir-shift)
 
-# The layout's sign-off run, whose name selects its DRC windows
+# Clock slew with the flow's parasitics, and with those of the layout's
+# sign-off run, whose reader gives the clock trunk's double-width wires the
+# resistance of the default width
 CHECK_SIGNOFF_RUN ?= build/signoff/wmsp
+CHECK_SIGNOFF_SPEF = $(CHECK_SIGNOFF_RUN)/parasitics
 check-clock-slew: check-corner-spefs
+	@echo "clock-slew: the flow's parasitics"
 	@$(if $(CHECK_SLEW_SDCS),SLEW_SDCS="$(CHECK_SLEW_SDCS)") SLEW_DEF=$(CHECK_FINAL_DEF) SLEW_SPEF_TYP=$(CHECK_SPEF) \
 	    SLEW_SPEF_SLOW=$(CHECK_SPEF_SLOW) SLEW_SPEF_FAST=$(CHECK_SPEF_FAST) checks/clock_slew.sh
+	@echo "clock-slew: sign-off's parasitics in $(CHECK_SIGNOFF_SPEF)"
+	@$(if $(CHECK_SLEW_SDCS),SLEW_SDCS="$(CHECK_SLEW_SDCS)") SLEW_DEF=$(CHECK_FINAL_DEF) \
+	    SLEW_SPEF_TYP=$(CHECK_SIGNOFF_SPEF)/typ_1p20V_25C.spef SLEW_SPEF_SLOW=$(CHECK_SIGNOFF_SPEF)/slow_1p08V_125C.spef \
+	    SLEW_SPEF_FAST=$(CHECK_SIGNOFF_SPEF)/fast_1p32V_m40C.spef CHECK_BUILD=$(CHECK_BUILD)/signoff_parasitics \
+	    checks/clock_slew.sh
 
 .PHONY: check-utilization-selftest check-clock-tree-selftest check-hold-buffers-selftest \
 	check-shift-groups-selftest check-ir-shift-selftest check-clock-slew-selftest check-signal-layers-selftest

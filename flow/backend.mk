@@ -19,7 +19,11 @@ GRT_INPUTS = $(FLOW_BUILD)/4_cts.sha256 $(BACKEND_TCL) flow/global_route.tcl \
 	$(TIMING_INPUTS) $(PRE_GLOBAL_ROUTE_TCL)
 ANTENNA_ECO ?=
 ELECTRICAL_ECO ?=
+CLOCK_SLEW_ECO ?= 1
+SIGNOFF_RC_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 ROUTE_INPUTS = $(FLOW_BUILD)/5_1_grt.sha256 $(BACKEND_TCL) flow/route.tcl $(TIMING_INPUTS) \
+	$(if $(CLOCK_SLEW_ECO),flow/route_def.tcl flow/clock_slew_pins.tcl flow/clock_slew_eco.tcl flow/route_midpoint.py \
+	flow/extract.tcl checks/views.tcl $(SIGNOFF_RC_RULES)) \
 	$(if $(ANTENNA_ECO),flow/route_def.tcl flow/antenna_pins.tcl flow/antenna_eco.tcl checks/views.tcl) \
 	$(if $(ELECTRICAL_ECO),flow/extract.tcl flow/electrical_pins.tcl flow/electrical_eco.tcl $(PNR_OPTIONS_TCL) $(EXTRACT_RULES))
 FINISH_INPUTS = $(FLOW_BUILD)/5_route.sha256 $(BACKEND_TCL) flow/finish.tcl flow/extract.tcl $(TIMING_INPUTS) \
@@ -87,8 +91,43 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.sha256 $(FLOW_BUILD)/4_cts.odb
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.sha256 $(FLOW_BUILD)/5_1_grt.odb
 	$(call run_stage,route,5_route,$(PNR_WIDE))
 	@$(call STAGE_FIGURES,5_route)
+	$(if $(CLOCK_SLEW_ECO),$(call clock_slew_eco))
 	$(if $(ELECTRICAL_ECO),$(call electrical_eco))
 	$(if $(ANTENNA_ECO),$(call antenna_eco))
+
+# Check the clock slew as sign-off extracts the layout, and put a repeater
+# half-way along each clock trunk net whose load is within the margin of the
+# clock path limit of the constraints
+CLOCK_SLEW_MARGIN = 0.02
+CLOCK_SLEW_LIMIT = $(shell sed -n -E 's/^\s*set_max_transition\s+([0-9.]+)\s+.*-clock_path.*/\1/p' $(SDC) | sort -g | head -n 1)
+CLOCK_SLEW_SETTINGS = CLOCK_SLEW_DEF=$(FLOW_BUILD)/5_route.def CLOCK_SLEW_SDC=$(SDC) CLOCK_SLEW_RULES=$(SIGNOFF_RC_RULES) \
+	CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_SLEW_MARGIN=$(CLOCK_SLEW_MARGIN)
+CLOCK_SLEW_BEFORE = CLOCK_SLEW_DIR=$(FLOW_BUILD)/clock_slew CLOCK_SLEW_LIST=$(FLOW_BUILD)/5_route_clock_slew.txt
+CLOCK_SLEW_AFTER = CLOCK_SLEW_DIR=$(FLOW_BUILD)/clock_slew_after CLOCK_SLEW_LIST=$(FLOW_BUILD)/5_route_clock_slew_after.txt
+define clock_slew_eco
+	@echo "flow: clock slew at sign-off's extraction, log in $(FLOW_BUILD)/5_route_clock_slew.log"
+	@if [ -z "$(CLOCK_SLEW_LIMIT)" ]; then echo "flow: FAIL, $(SDC) sets no clock path slew limit"; exit 1; fi
+	@$(PNR) flow/route_def.tcl > $(FLOW_BUILD)/5_route_def.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/5_route_def.log; exit 1; }
+	@$(CLOCK_SLEW_SETTINGS) $(CLOCK_SLEW_BEFORE) openroad -no_splash -threads 4 -exit flow/clock_slew_pins.tcl \
+	    > $(FLOW_BUILD)/5_route_clock_slew.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/5_route_clock_slew.log; exit 1; }
+	@grep '^clock-slew-pins:' $(FLOW_BUILD)/5_route_clock_slew.log
+	@if [ -s $(FLOW_BUILD)/5_route_clock_slew.txt ]; then \
+	    python3 flow/route_midpoint.py $(FLOW_BUILD)/5_route.def $(FLOW_BUILD)/5_route_clock_slew.txt \
+	        $(FLOW_BUILD)/5_route_clock_slew_midpoints.txt || exit 1; \
+	    echo "flow: clock trunk repeaters, log in $(FLOW_BUILD)/5_route_clock_slew_eco.log"; \
+	    cp $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route_before_clock_slew.odb; \
+	    CLOCK_SLEW_MIDPOINTS=$(FLOW_BUILD)/5_route_clock_slew_midpoints.txt $(PNR_WIDE) flow/clock_slew_eco.tcl \
+	        > $(FLOW_BUILD)/5_route_clock_slew_eco.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/5_route_clock_slew_eco.log; exit 1; }; \
+	    grep -E '^clock-slew-eco:|DRT-0199' $(FLOW_BUILD)/5_route_clock_slew_eco.log | tail -n 6; \
+	    $(PNR) flow/route_def.tcl > $(FLOW_BUILD)/5_route_def.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/5_route_def.log; exit 1; }; \
+	    $(CLOCK_SLEW_SETTINGS) $(CLOCK_SLEW_AFTER) openroad -no_splash -threads 4 -exit flow/clock_slew_pins.tcl \
+	        > $(FLOW_BUILD)/5_route_clock_slew_after.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/5_route_clock_slew_after.log; exit 1; }; \
+	    grep '^clock-slew-pins:' $(FLOW_BUILD)/5_route_clock_slew_after.log; \
+	    if [ -s $(FLOW_BUILD)/5_route_clock_slew_after.txt ]; then \
+	        echo "flow: FAIL, clock pins over the slew aim after the repeaters"; exit 1; \
+	    fi; \
+	fi
+endef
 
 # Check slew and load at sign-off's extraction, constant nets included, and
 # give each driver of a net over a limit a stronger size in place
