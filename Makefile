@@ -55,6 +55,7 @@ model-check:
 # Landing checks
 ci: model-check bench eco-bench eco-bench-selftest grade-bench rev12-bench rev12-bench-selftest rev13-bench rev13-bench-survivors rev13-bench-unmended \
 	spares-report-selftest eco-paths-selftest stage-paths-selftest hold-compare-selftest check-hold-buffers-selftest \
+	check-fill-rules-selftest check-drc-windows-selftest \
 	test-mode test-mode-selftest rev13-test-mode place gates gates-selftest check-floorplan equiv-placed early rev13-early
 
 # Fail on a constraint that matches nothing, an unconstrained endpoint,
