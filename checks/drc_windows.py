@@ -64,8 +64,10 @@ def markers(run_dir, x, y):
 def check(task):
     label, gds, run_dir, x, y = task
     log = os.path.join(run_dir + ".log")
+    # The runner gives each deck as many threads as the machine has cores
+    # unless told; two a window keep four windows on eight cores
     command = [sys.executable, os.path.join(DECKS, "run_drc.py"), f"--path={gds}", "--topcell=window",
-               f"--run_dir={run_dir}", "--no_density"]
+               f"--run_dir={run_dir}", "--no_density", "--density_thr=2"]
     with open(log, "w") as out:
         subprocess.run(command, stdout=out, stderr=subprocess.STDOUT)
     maximal = glob.glob(os.path.join(run_dir, "*_sg13g2_maximal.log"))
