@@ -698,6 +698,18 @@ mode at the slow, typical and fast corners. It fails where a pin is over its
 mode's limit and where a mode sets no limit, and ``make signoff`` fails with
 it.
 
+Sign-off extracts the layout from its DEF as the installed OpenROAD reads
+it, which gives the core clock trunk's double-width wires the resistance and
+capacitance of the default width. On release 1.0 and the spare base the
+trunk net from the second to the third tree level winds 2.1 mm round the
+SRAMs, and sign-off's parasitics put 0.297 and 0.265 ns at its load at the
+slow corner, where the flow's gave 0.192 ns. The route stage of every layout
+therefore checks the clock slew as sign-off extracts the layout, and puts a
+``sg13g2_buf_16`` half-way along each trunk net within 0.02 ns of the limit
+(one on each of those two layouts, ``flow/README.rst``). The repeater delays
+every core clock sink alike, by 0.10 ns on release 1.0. The clock slew check
+reads the parasitics of the layout's own sign-off run as well as the flow's.
+
 Power grid
 ==========
 

@@ -57,6 +57,10 @@ Q10  fba720c  1     sign-off  +0.542   0.000    +0.055   --       0     0.814 mm
 Q11  7638438  1     sign-off  +0.542   0.000    +0.055   --       0     0.814 mm2, 52.6%       rev13-clears.rst, Q9's layout at the release bars, only mutants failed (25 of 30)
 Q12  4478b84  1     sign-off  +0.488   0.000    +0.084   --       0     0.814 mm2, 52.6%       rev13-strobe.rst, strobe in a clear mended, --record, record renewed, electrical failed (mux select slew)
 Q13  250c7a8  1     sign-off  +0.488   0.000    +0.084   --       0     0.814 mm2, 52.6%       rev13-strobe.rst, slew and load ECO, at the release bars, only mutants failed (25 of 30)
+F1   c50d05e  1     sign-off  --       --       --       --       --    --                    fill-trunk.rst, electrical alone on release 1.0 and the spare base, passed; clock slew 0.297/0.265 ns with its parasitics
+S7   7a56bd2  1     sign-off  +0.244   0.000    +0.063   --       0     0.923 mm2, 55%         fill-trunk.rst, release 1.0 with the trunk repeater and new fill, SIGNOFF PASS
+R11  7a56bd2  1     release   +0.244   0.000    +0.063   --       0     0.923 mm2, 55%         fill-trunk.rst, four SIGNOFF PASS, revision 1.1 stopped by memory (R11b), revision 1.3 failed mutants
+R11b 7a56bd2  1     sign-off  +0.244   0.000    +0.063   --       0     0.923 mm2, 55%         fill-trunk.rst, revision 1.1 on R11's layout, SIGNOFF PASS
 ==== ======== ===== ========= ======== ======== ======== ======== ===== ===================== ==============================
 
 Commands of a placement run, from the project's root (build/ is a link to a

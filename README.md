@@ -19,6 +19,64 @@ one.
 
 ![Routed layout of revision 1.3](runs/routed_rev13.png)
 
+## Fill and clock trunk
+
+The GDS files of every earlier release break the kit's filler space rule
+MnFil.b (0.42 um), as measured on the layouts of commit c50d05e, which have
+the releases' final DEFs and fill code: KLayout's fill split each large free polygon into parts
+and lined its squares up in each part alone, so squares stood as close as
+0.1 um where parts met. On release 1.0, revision 1.1, the spare base and
+revision 1.2, the load of the clock trunk net from the second to the third
+level of the core clock tree, which winds 2.1 mm round the SRAMs, had
+0.297 ns (0.265 ns on the spare base and revision 1.2) of slew at the slow
+corner with sign-off's parasitics, against the constraints' 0.25 ns clock
+path limit. Sign-off showed neither: its DRC leaves the kit's maximal deck
+out on a design of this size, and its electrical check holds the Liberty
+limit at that pin. The project's clock slew check read the flow's
+parasitics, which give the trunk's double-width wires their drawn width
+(0.192 ns there).
+
+The fill now keeps half its spacing around every square (commit dab9807).
+The route stage of every layout checks the clock slew as sign-off extracts
+the layout and puts a repeater half-way along each trunk net within 0.02 ns
+of the limit, one on release 1.0 and one on the spare base (commit 7a56bd2).
+Three project checks hold every layout to both: `check-fill-rules` (the
+maximal deck's filler rules on every fill shape), `check-drc-windows` (the
+kit's main and maximal decks on 30 um windows at the faults' places) and
+`check-clock-slew`, which now reads each layout's sign-off parasitics as
+well as the flow's ([runs/fill-trunk.rst](runs/fill-trunk.rst)).
+
+Release run R11 (commit 7a56bd2,
+[runs/signoff-R11.txt](runs/signoff-R11.txt)) was one `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone with `build/` linked to an empty
+folder. Release 1.0, the 125 MHz grade, the spare base and revision 1.2
+ended **SIGNOFF PASS**, and revision 1.3 **SIGNOFF FAIL** on its mutation
+bar alone (25 of 30), as before. Revision 1.1's sign-off was stopped by the
+kernel's out-of-memory killer after 17 checks had passed, because a
+whole-layout run of the kit's maximal deck had been started beside the
+release run; run R11b then ran revision 1.1's sign-off again on R11's
+layout: SIGNOFF PASS, 31 checks, its frozen, goals, DRC and LVS among them.
+Every project check passed on all six layouts, but for one DRC window of the
+spare base, where the kit's maximal deck crashed (exit status 11) while two
+sign-offs shared the machine; run again on the same GDS with two threads a
+deck (commit a76ec93), all nine windows were clean. The grade's and revision
+1.3's final DEFs keep their checksums; the other four differ by the
+repeater, and every GDS by its fill.
+
+| layout | final DEF | sign-off (R11) | worst clock slew, slow, sign-off's parasitics | core_clk insertion, skew | fill rules, DRC windows |
+| --- | --- | --- | --- | --- | --- |
+| release 1.0 | `a1926bde` | PASS, 30 checks | 0.219 ns (`u_pad_spi_sclk/p2c`); 0.297 ns before | 2.957 ns, 0.159 ns | PASS; 12 windows clean |
+| revision 1.1 | `a74e08c7` | PASS, 31 checks (R11b) | 0.219 ns (`u_pad_spi_sclk/p2c`) | 2.957 ns, 0.159 ns | PASS; 12 windows clean |
+| 125 MHz grade | `5ffe3c1d` | PASS, 31 checks | 0.219 ns (`u_pad_spi_sclk/p2c`) | 2.761 ns, 0.137 ns | PASS; 9 windows clean |
+| spare base | `3f8056db` | PASS, 31 checks | 0.219 ns (`u_pad_spi_sclk/p2c`); 0.265 ns before | 3.138 ns, 0.215 ns | PASS; 9 windows clean (run again, above) |
+| revision 1.2 | `ae8b18b3` | PASS, 31 checks | 0.219 ns (`u_pad_spi_sclk/p2c`) | 3.142 ns, 0.218 ns | PASS; 9 windows clean |
+| revision 1.3 | `110e8c4f` | FAIL, 30 checks passed, mutants 25 of 30 | 0.219 ns (`u_pad_spi_sclk/p2c`) | 2.953 ns, 0.240 ns | PASS; 9 windows clean |
+
+Every figure is run R11's at commit 7a56bd2, from each layout's sign-off and
+the project checks that followed it, but revision 1.1's sign-off, which is
+R11b's; "before" is the same check on release 1.0's and the spare base's
+layouts of commit c50d05e with their sign-off parasitics (run F1).
+
 ## Revision 1.3
 
 Revision 1.3 stops the clock of every register bank in the cycles in which
@@ -60,21 +118,19 @@ check's five survivors change no output in functional operation: four are
 equal by the project's equivalence runs (9 given the reset protocol, 10
 with `test_mode` held low, 19 and 20), and one (5) is a flag that no row end
 ever reaches, by reading the RTL. Sign-off decides none of the five, and
-Q9, Q11 and Q13 tried the bar again with the same result, so revision 1.3
-and release 1.4 are not signed off. Release 1.3 (below) stays the newest
-signed-off release.
+Q9, Q11, Q13 and release run R11 tried the bar again with the same result,
+so revision 1.3 and release 1.4 are not signed off. Release 1.3 (below) is
+the newest release signed off in one uninterrupted release run; its GDS
+files break the filler space rule and four of its layouts the clock slew
+limit, which the layouts of R11 mend (above).
 
-Release run R10 (commit 8ee2d40, [runs/signoff-R10.txt](runs/signoff-R10.txt))
-was one `make signoff SIGNOFF_FLAGS=--release` in a clean clone with `build/`
-linked to an empty folder, 186 minutes. Release 1.0, revision 1.1, the
-125 MHz grade, the spare base and revision 1.2 ended **SIGNOFF PASS**, and
-revision 1.3 ended **SIGNOFF FAIL** with 30 checks passed, its record among
-them, and only the mutation bar failed (25 of 30). Every project check
-passed on all six layouts, with the clock checks at each corner's own
-parasitics, every final DEF has the checksum of the earlier builds
-(revision 1.3's that of Q7, `2e661bdd`), and the IR maps came out
-byte-identical. Make ended with exit status 2 for revision 1.3's sign-off
-alone.
+In release run R11 (above) revision 1.3 ended **SIGNOFF FAIL** with 30
+checks passed, its record among them, and only the mutation bar failed (25
+of 30). Its final DEF kept Q13's checksum (`110e8c4f`), its sign-off figures
+equal Q13's, and every project check passed on it, the fill checks
+included. The earlier release run R10 (commit 8ee2d40,
+[runs/signoff-R10.txt](runs/signoff-R10.txt)) gave the same verdicts on the
+layouts before the fill and trunk mends.
 
 | target | specification | revision 1.3 (Q13) | revision 1.2 (R7) |
 | --- | --- | --- | --- |
@@ -116,6 +172,12 @@ five layouts. Revision 1.2 sets `ERRORS[4]`
 `REVISION` 0x0102. Its runs are in [runs/spares-rev12.rst](runs/spares-
 rev12.rst), and the earlier releases' targets in
 [runs/releases.rst](runs/releases.rst).
+
+The table gives release 1.3's layouts as R7 built them. The spare base and
+revision 1.2 of release run R11 (above) add the clock trunk repeater and
+the new fill: the spare base's sign-off gave the same setup (+0.199 ns) and
+hold (+0.047 ns) and 62.66 mW, and its core_clk insertion is 3.138 ns with
+0.215 ns of skew.
 
 | target | specification | revision 1.2 | spare base |
 | --- | --- | --- | --- |
@@ -181,6 +243,18 @@ Closed:
 - Revision 1.3's slew and load: the route stage's ECO gives the drivers of
   nets over a limit, constant nets included, a stronger size in place, and
   the electrical check passed in Q13 (commit ab96208).
+- Fill squares closer than the kit's filler space rule MnFil.b (0.42 um) on
+  every layout, where the fill split a free polygon into parts: each metal
+  pass now keeps half its spacing around every square, and
+  `check-fill-rules` and `check-drc-windows` hold every layout to the kit's
+  filler rules and to its main and maximal decks at the faults' places
+  (commit dab9807, run R11; [runs/fill-trunk.rst](runs/fill-trunk.rst)).
+- Clock slew over the constraints' 0.25 ns clock path limit at sign-off's
+  parasitics, 0.297 ns at `clkbuf_3_0_0__00781_/A` of release 1.0 and
+  revision 1.1 and 0.265 ns on the spare base and revision 1.2: the route
+  stage checks the clock slew as sign-off extracts the layout and puts a
+  repeater half-way along that trunk net, and `check-clock-slew` reads each
+  layout's sign-off parasitics too (commit 7a56bd2, run R11).
 - The clock tree and clock slew checks, the hand-off views and the
   worst-path report read each corner's own parasitics (commit ac1a00c). In
   release run R10, at the slow corner, release 1.0 and revision 1.1 have
@@ -195,9 +269,13 @@ Open:
 - Release 1.4: its release runs R8 (commit 8a3d498) and R9 (commit
   6d28c6b) signed off five of the six layouts and failed revision 1.3 on
   its mutation bar alone, and revision 1.3's later layouts fail the same bar
-  in Q7, in release run R10 (commit 8ee2d40), and in Q9, Q11 and Q13, so
-  release 1.4 and revision 1.3 are not signed off. No release run has been
-  made since the mends of the FIFO clears.
+  in Q7, in release run R10 (commit 8ee2d40), in Q9, Q11 and Q13, and in
+  release run R11 (commit 7a56bd2), so release 1.4 and revision 1.3 are not
+  signed off.
+- The layouts with the fill and trunk mends are signed off, but not in one
+  uninterrupted release run: R11 signed off release 1.0, the grade, the
+  spare base and revision 1.2, lost revision 1.1's sign-off to the
+  machine's memory, and R11b signed off revision 1.1 on R11's build.
 - The released revisions (release 1.0, revision 1.1, the 125 MHz grade, the
   spare base and revision 1.2) keep the four faults that revision 1.3
   mends; the integration notes give the workarounds.
@@ -210,6 +288,19 @@ Open:
   link clock at one phase. The row before the reset row never reaches the
   port in it, because the clear drops its packet, so that row's padding is
   seen only in `ERRORS`.
+- The kit's maximal deck runs on each layout only in the 30 um windows that
+  `checks/drc_windows.txt` lists. `check-fill-rules` holds its filler rules
+  over every fill shape, but its other rules were not run on a whole layout:
+  one run on release 1.0's GDS beside release run R11 was stopped after
+  1 h 45 min at 7.7 GB, without a result, when the machine ran out of
+  memory.
+- On release 1.0 the clock trunk repeater stands 312 um from the half-way
+  point of its net, at the nearest free sites beside the SRAMs, so its two
+  halves take 455 um more wire than the net did. Every core clock sink is
+  0.10 ns later at sign-off's extraction, and the insertion is 2.957 ns
+  against 2.836 ns before (R11). The route stage's clock slew check reads
+  the functional mode at the slow corner; `check-clock-slew` covers every
+  mode and corner with sign-off's parasitics.
 - The slew and load ECO runs on revision 1.3's layout alone. The other
   layouts' flows have the same blind spot for constant nets, and their
   layouts passed the electrical check in release run R10.
@@ -259,7 +350,9 @@ Open:
   chain by metal has not been exercised.
 - The 118 MHz releases keep 0.244 ns of setup margin (2.9%) on the ADC FIFO's
   read side, and their stages keep the platform's wire values and cell views,
-  so that release 1.0 rebuilds with R1's checksums.
+  so that release 1.0 rebuilds with R1's checksums up to its detailed route.
+  Its final DEF now differs by the clock trunk repeater (`a1926bde`, R11)
+  and its GDS by the fill.
 - The 125 MHz layouts' margins are +0.199 to +0.230 ns setup on the label
   maps' SRAM reads (+0.449 ns on revision 1.3) and +0.035 to +0.049 ns hold
   at the fast corner. Clocking the SRAMs earlier was not tried.
@@ -296,7 +389,7 @@ platform from `$FLOW_HOME` (`/opt/orfs/flow`).
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks: scenes, bench checks of every configuration, test-mode bench, placement gates, equivalence, early sign-off |
+| `make ci` | the landing checks: scenes, bench checks of every configuration, test-mode bench, placement gates, equivalence, early sign-off, and the selftests of several project checks |
 | `make signoff` | all six layouts from RTL to views, sign-off, checks and IR maps, with `SIGNOFF_FLAGS=--record` or `--release` |
 | `make synth`, `make place`, `make gds` | release 1.0's synthesis, placement and finished layout |
 | `make views`, `make ir-maps` | hand-off views and voltage maps of a finished layout |
