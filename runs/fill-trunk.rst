@@ -139,7 +139,7 @@ grade and the spare base of that commit, and ``check-drc-windows`` found all
 
 R11, commit 7a56bd2: one ``make signoff SIGNOFF_FLAGS=--release`` in a clean
 clone with ``build/`` linked to an empty folder
-(``runs/signoff-R11.txt``). Release 1.0 (30 checks), the 125 MHz grade, the
+(``runs/signoff-R11.txt``), 256 minutes, make's exit status 2. Release 1.0 (30 checks), the 125 MHz grade, the
 spare base and revision 1.2 (31 checks each) ended SIGNOFF PASS, and revision
 1.3 SIGNOFF FAIL with 30 checks passed and its mutation bar alone failed (25
 of 30), its final DEF ``110e8c4f`` and its figures those of Q13. Revision

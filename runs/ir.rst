@@ -20,9 +20,10 @@ VDD  TopMetal1  (353.12, 532.0)      VSS  TopMetal1  (378.12, 406.0)
 ==== ========== ==================== ==== ========== ====================
 
 Release run R11 (commit 7a56bd2) wrote the maps of release 1.0, revision
-1.1 and the spare base again, from their layouts with the clock trunk
-repeater (``runs/fill-trunk.rst``), with the same worst drops to 0.01 mV as
-below; those of the grade and revision 1.3 came out byte for byte.
+1.1, the spare base and revision 1.2 again, from their layouts with the
+clock trunk repeater (``runs/fill-trunk.rst``), with the same worst drops to
+0.01 mV as below; those of the grade and revision 1.3 came out byte for
+byte.
 
 The functional figures are the sign-off command's own, from its power and
 ir checks on the dense 10 kHz workload simulated on the netlist. The shift

@@ -49,7 +49,7 @@ well as the flow's ([runs/fill-trunk.rst](runs/fill-trunk.rst)).
 Release run R11 (commit 7a56bd2,
 [runs/signoff-R11.txt](runs/signoff-R11.txt)) was one `make signoff
 SIGNOFF_FLAGS=--release` in a clean clone with `build/` linked to an empty
-folder. Release 1.0, the 125 MHz grade, the spare base and revision 1.2
+folder, 256 minutes, make's exit status 2. Release 1.0, the 125 MHz grade, the spare base and revision 1.2
 ended **SIGNOFF PASS**, and revision 1.3 **SIGNOFF FAIL** on its mutation
 bar alone (25 of 30), as before. Revision 1.1's sign-off was stopped by the
 kernel's out-of-memory killer after 17 checks had passed, because a
